@@ -1,0 +1,218 @@
+Musca-CQI interface
+===================
+
+This is what a user sees at the ports and registers of ``musca_top`` and of
+the tile ``musca_tile``. It is written to verify from, so every rule that a
+testbench needs is stated once here. The arithmetic behind the report is in
+the specification.
+
+Top-level ports
+---------------
+
+=================  ====  =====  ========  ===========================================
+port               dir   bits   clock     use
+=================  ====  =====  ========  ===========================================
+clk                in    1                compute clock, 904.2 ps
+clk_cfg            in    1                register port clock, 4,069 ps, asynchronous
+rst_n              in    1      clk       synchronous reset of the clk domain, low
+rst_cfg_n          in    1      clk_cfg   synchronous reset of the clk_cfg domain, low
+est_valid          in    1      clk       estimate beat offered
+est_ready          out   1      clk       estimate beat accepted
+est_data           in    96     clk       four samples of one receive antenna
+est_last           in    1      clk       last beat of a report
+rpt_valid          out   1      clk       report word offered
+rpt_ready          in    1      clk       report word accepted
+rpt_data           out   32     clk       report word
+rpt_last           out   1      clk       last word of a report
+cfg_req            in    1      clk_cfg   four-phase request
+cfg_we             in    1      clk_cfg   1 for a write
+cfg_addr           in    4      clk_cfg   register address
+cfg_wdata          in    32     clk_cfg   write data
+cfg_ack            out   1      clk_cfg   four-phase acknowledge
+cfg_rdata          out   32     clk_cfg   read data, valid while cfg_ack is high
+scan_en            in    1                scan shift enable, 0 in function
+scan_in            in    17               chain inputs (chain 16 on clk_cfg)
+scan_out           out   17               chain outputs
+=================  ====  =====  ========  ===========================================
+
+Estimate and report ports are on the west and north edges as the
+specification places them. Scan outputs are tied low in the RTL and driven by
+the chains after scan insertion.
+
+Estimate stream
+---------------
+
+A beat transfers on a rising ``clk`` edge where ``est_valid`` and
+``est_ready`` are both high. The source must hold ``est_data`` and
+``est_last`` while ``est_valid`` is high and ``est_ready`` low, and may raise
+``est_valid`` without waiting for ``est_ready``. ``est_ready`` does not depend
+on ``est_valid``.
+
+A report is 1,024 beats, beat ``4t + b`` holding receive antenna ``b`` of tone
+``t``, and only beat 1,023 carries ``est_last``. The ingress counts beats from
+0 after reset and after each ``est_last``:
+
+* ``est_last`` on beat 1,023: the bank is marked full and the next beat is
+  beat 0 of the other bank.
+* ``est_last`` on any other beat: the beats since the last realignment are
+  dropped, the drop count in ``STATUS`` goes up by one (saturating at 255),
+  and the next beat is beat 0 of the same bank.
+* Beat 1,023 without ``est_last``: the report is dropped in the same way, and
+  the ingress discards every further beat through the next ``est_last``,
+  then starts again at beat 0 of the same bank.
+
+``est_ready`` is high when the fill bank is free and the clk domain is out of
+reset. With both banks full it stays low until the engine releases one, which
+happens when the last tone of the bank's report has been read in its last pass.
+A held report stream therefore ends in a low ``est_ready``.
+
+Report stream
+-------------
+
+A word transfers on a rising ``clk`` edge where ``rpt_valid`` and
+``rpt_ready`` are high. ``rpt_valid`` never falls before its word is taken,
+except under ``rst_n``. A report is five words, ``rpt_last`` on the fifth:
+
+====  =======  ==========================================================
+word  bits     content
+====  =======  ==========================================================
+0     [3:0]    wideband CQI
+0     [5:4]    modulation of the winner (0 QPSK, 1 16QAM, 2 64QAM)
+0     [10:6]   PMI (winner mod 32)
+0     [11]     rank indicator (0 rank 1, 1 rank 2)
+0     [12]     no hypothesis enabled; all other fields but the sequence
+               number and digest are then 0
+0     [23:13]  0
+0     [31:24]  sequence number: reports completed since reset, mod 256
+1     [4s+3:4s]  CQI of subband s, s = 0 to 7
+2     [4s+3:4s]  CQI of subband 8 + s
+3     [15:0]   rate of the winner, ``rank * W[m*]``
+3     [31:16]  0
+4     [31:0]   digest, the sum of the report's 1,024 results mod 2^32
+====  =======  ==========================================================
+
+Reports leave in the order their estimates arrived. A report's first pass
+starts only when the formatter is empty, so a held stream stops the passes,
+fills both banks and drops ``est_ready``; no result is overwritten and no
+report is lost. A report cut by ``rst_n`` is not finished, and the next word
+after reset is word 0 of a new report.
+
+Register port
+-------------
+
+The port is a four-phase handshake in ``clk_cfg``. The master raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, and holds all four
+until ``cfg_ack`` rises. It then lowers ``cfg_req``, and may start the next
+access once ``cfg_ack`` has fallen. ``cfg_rdata`` is valid while ``cfg_ack`` is
+high. The top registers the request in ``clk_cfg``, passes it to ``clk``
+through a two-stage synchronizer, samples address and data there, performs the
+access, and returns the acknowledge through a second synchronizer. An access
+takes about ten ``clk_cfg`` cycles, more for a waiting curve write.
+
+====  ===========  ====  ===========  =======================================================
+addr  name         kind  reset        content
+====  ===========  ====  ===========  =======================================================
+0x0   ID           RO    0x4D435100   [31:8] identifier, [3:0] LANES
+0x1   STATUS       RO    0            [7:0] dropped reports, [15:8] reports sent mod 256,
+                                      [16] bank 0 full, [17] bank 1 full, [18] report in
+                                      progress
+0x2   NOISE_QPSK   RW    0x0100       [15:0] noise scale N[0]
+0x3   NOISE_16QAM  RW    0x0100       [15:0] noise scale N[1]
+0x4   NOISE_64QAM  RW    0x0100       [15:0] noise scale N[2]
+0x5   MASK_LO      RW    0xFFFFFFFF   hypotheses 0 to 31 enabled
+0x6   MASK_HI      RW    0xFFFFFFFF   hypotheses 32 to 63 enabled
+0x8   CQI_THR0     RW    0x100800F8   THR[1] to THR[4], THR[k] in [8(k-1)+7:8(k-1)]
+0x9   CQI_THR1     RW    0x30282018   THR[5] to THR[8]
+0xA   CQI_THR2     RW    0x50484038   THR[9] to THR[12]
+0xB   CQI_THR3     RW    0x00686058   THR[13] to THR[15]; [31:24] reads 0
+0xC   CURVE_ADDR   RW    0            [7:0] curve word address
+0xD   CURVE_LO     RW    0            low half of the next curve word
+0xE   CURVE_HI     WO    reads 0      writes ``{data, CURVE_LO}`` at CURVE_ADDR, then
+                                      CURVE_ADDR goes up by one (mod 256)
+====  ===========  ====  ===========  =======================================================
+
+Unused bits and addresses 0x7 and 0xF read 0, and writes to them and to RO
+registers are ignored. The reset thresholds are ``THR[k] = 8k - 16``.
+
+Configuration that the datapath uses is shadowed twice (see the
+specification). A write takes effect in the register at once and in the
+engine from the next report that starts after it. A report already started
+keeps the values it started with, through its selection.
+
+Where requests meet
+-------------------
+
+==============================  ==========================================================
+case                            outcome
+==============================  ==========================================================
+ingress write and Gram read     never on one SRAM: the ingress writes only a bank that is
+of the estimate store           neither full nor in use
+both estimate banks full        ``est_ready`` low until the running report's bank is
+                                released
+collector write and selector    the write goes first, the read one cycle later
+read of the result store
+two results for one slot        cannot happen: each slot has one owner
+next report's results and the   the selector reads each pass during the next pass, before
+current report's result words   the same pass of the next report is written
+curve write and selector read   the write waits until the selector's read phase ends
+report stream held              passes stop at the next report start, banks fill,
+                                ``est_ready`` falls; nothing is lost
+configuration written during    applies from the next report; the running one keeps its
+a report                        copy through selection
+register access during          not started until ``rst_n`` is high again
+``rst_n``
+two register accesses           cannot overlap: the handshake allows one at a time
+==============================  ==========================================================
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+``est_ready`` and ``rpt_valid`` are low while ``rst_n`` is low, and
+``cfg_ack`` and ``cfg_rdata`` are 0 from the first ``clk_cfg`` edge at which
+``rst_cfg_n`` is low. ``rst_n`` must be low for at least six ``clk`` cycles
+and ``rst_cfg_n`` for at least two ``clk_cfg`` cycles.
+
+``rst_n`` alone
+  The whole ``clk`` domain returns to its reset state: both estimate banks are
+  empty, the ingress is at beat 0, the sequencer, tiles, collector, selector
+  and formatter are idle, and the registers hold their reset values. A report
+  in flight on either stream is abandoned. The estimate source is not reset;
+  the beats it sends after reset start a new count at beat 0, so a source that
+  resumes in mid-report ends that report with a misplaced ``est_last``, which
+  is dropped and counted. The SRAM contents are not reset; the curve store
+  keeps its curves.
+
+  The register port's ``clk`` side keeps its handshake (request synchronizer,
+  acknowledge and read-data register) through ``rst_n``. An access that was
+  already performed keeps its acknowledge, and its read data do not change. An
+  access not yet performed waits until ``rst_n`` is high and is then
+  performed once, so a read returns the reset value. ``cfg_ack`` rises exactly
+  once per access.
+
+``rst_cfg_n`` alone
+  The ``clk_cfg`` side drops its registered request, ``cfg_ack`` and
+  ``cfg_rdata``. The master is expected to be reset with it. An access that
+  the ``clk`` side had already performed has taken effect. One that it had
+  sampled but not finished (a curve write waiting for the selector) is
+  finished without an acknowledge. A new request after the reset is a new
+  access and gets only its own acknowledge, and never one left from before.
+
+The tile
+--------
+
+=========  ====  =====  ====================================================
+port       dir   bits   use
+=========  ====  =====  ====================================================
+clk        in    1      clock, from the top's tree
+rst_n      in    1      synchronous reset from the top's reset pipeline, low
+link_in    in    351    link from the previous tile or the head register
+link_out   out   351    link to the next tile or the tail register
+scan_en    in    1      scan shift enable
+scan_in    in    2      chain inputs
+scan_out   out   2      chain outputs
+=========  ====  =====  ====================================================
+
+``link_out`` is a register of ``link_in`` with the position field plus one and
+the tile's result in a slot that it owns. The link's fields and rules are in
+the specification.

@@ -1,0 +1,424 @@
+Musca-CQI specification
+=======================
+
+Musca-CQI is the channel quality engine of a 5G handset modem. For every
+rank-1 and rank-2 precoder of a four-port Type I single-panel codebook it
+models a maximum-likelihood receiver on each of 256 tones, turns the result
+into mutual information (MI) per subband, maps that to an effective SINR and
+reports the best rank, PMI and subband CQI. It runs at 1,105.92 MHz (904.2 ps)
+on ASAP7 and is built as sixteen copies of one hardened tile, ``musca_tile``,
+under a control top, ``musca_top``, which holds the eight SRAMs.
+
+The ports, registers and transfer rules are in the interface description
+(``interface.rst``). This document covers the data flow, the arithmetic that
+the reference model fixes bit for bit, the link between top and tiles, the
+memories, clocks, resets, floorplan and power plan.
+
+A report from start to finish
+-----------------------------
+
+Channel estimates for one report arrive as 1,024 beats of 96 bits. A beat holds
+the four port samples of one receive antenna, and four beats make a tone. The
+ingress assembles a tone into a 384-bit word and writes it into the fill bank
+of the estimate store. When beat 1,023 arrives with ``est_last`` the bank is
+marked full and the ingress moves on to the other bank.
+
+A report runs as four passes over a full bank. In each pass every tile
+evaluates one of the 64 hypotheses, so sixteen tiles cover them all in four
+passes. At the start of a pass the sequencer sends a pass word down the link,
+which gives each tile its hypothesis and the noise scales. It then reads one
+tone every ``TP`` cycles, forms the channel Gram matrix ``R = H^H H`` and sends
+it down the link as a tone word.
+
+Each tile forms ``G = W^H R W`` for its precoder, evaluates 112 scaled
+symbol-pair distances per tone in its pair-metric lanes, folds them into a
+log-sum-exp per modulation in its Jacobian-log accumulators, and adds the
+resulting per-tone MI over the 16 tones of a subband. At the end of a subband
+it puts a 32-bit result onto the link, and the top's collector writes it into
+the result store.
+
+During the next pass, the selector reads the finished pass's results, sums MI
+over the band, and keeps the best hypothesis. After the last pass it maps the
+winner's MI to SINR through the curve store, turns SINR into CQI with the
+thresholds, and hands five words to the report formatter.
+
+``LANES`` (package ``musca_pkg``, 3 to 6) is the number of pair-metric lanes a
+tile. A tone takes ``TP = ceil(112 / LANES)`` cycles, so a report takes
+``4 x 256 x TP`` cycles of tone issue: 28,672 cycles at four lanes. The pass
+word sits in the idle gap before a pass's first tone, so it costs no cycles.
+The channel Gram unit does two complex multiply-accumulates a cycle and needs
+20 cycles a tone, so ``LANES`` of 6 (``TP`` = 19) is not supported by this top.
+
+LANES was chosen after the first synthesis, to bring the tile nearest to its
+planned 23,000 cells. The counts and the choice are in the section `Size`_.
+
+Number formats
+--------------
+
+All values are two's complement integers unless called unsigned. ``>>`` is an
+arithmetic shift (floor division by a power of two). ``sat_N(x)`` clamps to the
+signed N-bit range, ``clamp(lo, hi, x)`` to ``[lo, hi]``. Nothing else rounds
+except where stated.
+
+Estimates
+  A sample is 12-bit I and 12-bit Q. Beat ``b`` of tone ``t`` (beat number
+  ``4t + b``) holds receive antenna ``b``. Port ``p`` of that antenna sits in
+  bits ``[24p+23:24p]`` of the beat, with I in the low 12 bits. The tone word
+  holds beat ``b`` in bits ``[96b+95:96b]``.
+
+Channel Gram matrix
+  ``R[p][q] = sum over r of conj(H[r][p]) * H[r][q]``, computed exactly, so
+  ``Re = sum(Hi_p*Hi_q + Hq_p*Hq_q)`` and ``Im = sum(Hi_p*Hq_q - Hq_p*Hi_q)``
+  (``Hi``, ``Hq`` the I and Q parts). Each of the 16 real values is then
+  ``sat_18((x + 128) >> 8)``. They go onto the link in this order, value ``v``
+  in gram bits ``[18v+17:18v]``: ``R00, R11, R22, R33``, then
+  ``Re, Im`` of ``R01, R02, R03, R12, R13, R23``.
+
+Precoders
+  Hypothesis ``h`` is rank 1 for ``h < 32`` and rank 2 otherwise; ``i = h mod
+  32`` is its PMI. Every precoder entry is an eighth root of unity
+  ``exp(j*pi*k/4)``, written below by its exponent ``k`` (mod 8).
+
+  * Rank 1: ``l = i >> 2`` (0 to 7), ``n = i & 3``. Column 1 has exponents
+    ``[0, l, 2n, 2n + l]``.
+  * Rank 2: ``l = i >> 2``, ``o = (i >> 1) & 1``, ``n = i & 1``,
+    ``l2 = l + 4o``. Column 1 has ``[0, l, 2n, 2n + l]`` and column 2
+    ``[0, l2, 2n + 4, 2n + 4 + l2]``.
+
+  This is the codebook with N1 = 2, N2 = 1, O1 = 4, with the ``1/sqrt(4)`` and
+  ``1/sqrt(8)`` normalisations applied as the shifts below.
+
+Codebook Gram matrix
+  For columns ``c`` and ``d`` with exponents ``kc`` and ``kd``::
+
+      U_cd = sum over p, q of C[(kd[q] - kc[p]) mod 8] * R[p][q]
+
+  with ``R[q][p] = conj(R[p][q])``, the diagonal real, and the rotation table
+  ``C`` scaled by 256 (``s = 181``, the rounded ``256/sqrt(2)``):
+
+  ===  ====  ====  ====  =====  =====  =====  =====  ====
+  t    0     1     2     3      4      5      6      7
+  ===  ====  ====  ====  =====  =====  =====  =====  ====
+  Re   256   181   0     -181   -256   -181   0      181
+  Im   0     181   256   181    0      -181   -256   -181
+  ===  ====  ====  ====  =====  =====  =====  =====  ====
+
+  ``U`` is computed exactly as a complex integer. Then:
+
+  * Rank 1: ``g = sat_18((Re U_11 + 512) >> 10)``; the lanes get
+    ``G11 = G22 = g`` and ``G12 = 0``.
+  * Rank 2: ``G11 = sat_18((Re U_11 + 1024) >> 11)``, ``G22`` likewise from
+    ``U_22``, ``G12r`` and ``G12i`` likewise from the real and imaginary parts
+    of ``U_12``.
+
+Pair terms
+  Each tone has 112 terms: 16 for QPSK (``m = 0``), 32 for 16QAM (``m = 1``)
+  and 64 for 64QAM (``m = 2``), numbered ``k`` from 0 within a modulation and
+  ``t`` from 0 to 111 across the tone (QPSK 0 to 15, 16QAM 16 to 47, 64QAM 48
+  to 111). A term stands for a symbol difference ``(D1, D2)`` on the two
+  layers, in units of half the minimum distance. With ``A`` the list of
+  squared magnitudes of the difference alphabet::
+
+      A = [1, 1, 2, 2, 4, 4, 5, 5, 5, 5, 8, 8, 9, 9, 10, 10]
+
+  a modulation uses the first ``n/4`` entries (4, 8 and 16). For term ``k``,
+  ``a = A[k mod (n/4)]`` and ``z = k div (n/4)`` (0 to 3) give the
+  coefficients ``(c11, c22, c12r, c12i)``:
+
+  ===  =========================  ====================
+  z    difference                 coefficients
+  ===  =========================  ====================
+  0    ``(D, 0)``                 ``(a, 0, 0, 0)``
+  1    ``(0, D)``                 ``(0, a, 0, 0)``
+  2    ``(D, D)``                 ``(a, a, 2a, 0)``
+  3    ``(D, jD)``                ``(a, a, 0, -2a)``
+  ===  =========================  ====================
+
+Pair metric
+  The quadratic form and the scaled distance of term ``k`` of modulation
+  ``m`` are::
+
+      q = clamp(0, 2^24 - 1, c11*G11 + c22*G22 + c12r*G12r + c12i*G12i)
+      e = min(4095, (q * N[m]) >> 20)
+
+  ``N[m]`` is the unsigned 16-bit noise scale of the modulation, from the pass
+  word. ``e`` is unsigned with six fraction bits: the term's weight is
+  ``2^(-e/64)``.
+
+Jacobian logarithm
+  Sums of weights are kept as ``-64 * log2(sum)``, 14-bit signed. Two such
+  values combine as::
+
+      minstar(x, y) = min(x, y) - CT[(|x - y|) >> 3]   if |x - y| < 512
+                      min(x, y)                         otherwise
+
+  ``CT[i] = floor(64 * log2(1 + 2^(-(8i + 4)/64)) + 0.5)`` for ``i`` from 0
+  to 63, as the model computes it in double precision::
+
+      62 58 55 51 48 45 42 39 36 34 31 29 27 25 23 21
+      20 18 17 16 14 13 12 11 10 10  9  8  8  7  6  6
+       5  5  5  4  4  4  3  3  3  2  2  2  2  2  2  1
+       1  1  1  1  1  1  1  1  1  1  1  1  0  0  0  0
+
+Accumulation order
+  Term ``t`` of a tone goes to lane ``t mod LANES`` in cycle ``t div LANES``.
+  Each lane keeps one accumulator for each modulation. The first term of a
+  modulation that reaches a lane loads it; every later one is folded in as
+  ``acc = minstar(acc, e)``, in the order of ``t``. Because ``minstar`` rounds,
+  the result depends on ``LANES`` and on this order, and the model takes
+  ``LANES`` as a parameter.
+
+Per-tone MI
+  For each modulation, the lanes' accumulators are folded into the self term
+  in lane order::
+
+      T = minstar(...minstar(minstar(0, L[0]), L[1])..., L[LANES-1])
+
+  ``T`` is ``-64 log2(1 + sum of weights)``. With ``B = rank * bits[m]``
+  (bits 2, 4, 6), the per-layer MI of the tone, unsigned with six fraction
+  bits, is::
+
+      MI = clamp(0, 64*B, 64*B + T) >> (rank - 1)
+
+Subband sums and the result
+  Subband ``s`` holds tones ``16s`` to ``16s + 15``. The tile adds the 16
+  per-tone MI values of each modulation (``S[m]``, at most 6,144) and packs::
+
+      result[9:0]   = S[0] >> 2
+      result[20:10] = S[1] >> 2
+      result[31:21] = S[2] >> 2
+
+Selection
+  For each hypothesis ``h`` and modulation ``m``, ``W[m](h)`` is the sum of the
+  packed field ``m`` over the 16 subbands (at most 24,576). The hypothesis's
+  modulation ``m*(h)`` is the ``m`` with the largest ``W``, the lowest on a
+  tie, and its rate is ``rank(h) * W[m*(h)](h)`` (16 bits). Among the
+  hypotheses enabled in the mask, the one with the highest rate wins, the
+  lowest ``h`` on a tie. If the mask enables none, the report says so and
+  carries zeros.
+
+SINR and CQI
+  For a value ``v`` of modulation ``m``, ``idx = min(511, v >> sh[m])`` with
+  ``sh = (0, 1, 2)``. The curve word at address ``64m + (idx >> 3)`` holds
+  eight signed 8-bit SINR values in half-dB steps, entry ``e`` in bits
+  ``[8e+7:8e]``, and ``idx & 7`` picks the entry. The CQI is the number of
+  thresholds ``k = 1 to 15`` with ``SINR >= THR[k]`` (signed). A subband's
+  CQI uses ``v`` = the winner's packed field ``m*`` for that subband. The
+  wideband CQI uses ``v = W[m*] >> 4``. The selector reads the curve store
+  17 times a report, subbands 0 to 15 then wideband, and not at all when no
+  hypothesis is enabled.
+
+Digest
+  The report's digest is the sum, modulo 2^32, of the 1,024 32-bit results of
+  the report, taken as unsigned. It lets a user check that the whole result
+  store was as the model expects, not only the winner.
+
+Hypotheses and passes
+  In pass ``p`` the tile at position ``t`` evaluates::
+
+      h(p, t) = 32 * ((t + p) & 1) + 8p + (t >> 1)
+
+  so every tile changes rank at every pass boundary, and each pass holds eight
+  rank-1 and eight rank-2 hypotheses.
+
+The link
+--------
+
+The link is one 351-bit bus that snakes from the top's head register through
+tiles 0 to 15 and back into the top's tail register. Each tile has exactly one
+register on every link bit, from ``link_in`` on its west edge to ``link_out``
+on its east edge.
+
+=========  ===========  ==============================================
+field      bits         meaning
+=========  ===========  ==============================================
+gram       [287:0]      tone word: 16 values of R; pass word: see below
+tone       [295:288]    tone index of a tone word, else 0
+kind       [298:296]    0 idle, 1 pass word, 2 tone word, 3 last tone
+                        of a pass; 4 to 7 are not sent and read as idle
+position   [302:299]    the receiving tile's position; forwarded plus one
+wake       [303]        open the tile's clock gate
+res_valid  [304]        the slot carries a result
+res_owner  [308:305]    position of the tile that owns the slot
+res_hyp    [314:309]    hypothesis of the result
+res_sub    [318:315]    subband of the result
+res_sums   [350:319]    the 32-bit result
+=========  ===========  ==============================================
+
+Pass word
+  gram ``[6t+5:6t]`` is the hypothesis of position ``t``, ``[111:96]``,
+  ``[127:112]`` and ``[143:128]`` the noise scales ``N[0]``, ``N[1]`` and
+  ``N[2]``, and ``[145:144]`` the pass number. Other bits are 0.
+
+The head register sends position 0, so a tile takes the position field of the
+word it receives as its own. A tile forwards every field unchanged except
+position (plus one, modulo 16) and the result slot.
+
+Result slots
+  The head register tags every cycle's slot with ``res_owner`` equal to a
+  free-running four-bit count and ``res_valid`` 0. A tile may fill only an
+  empty slot that it owns, so no two tiles ever meet on a slot. A tile finishes
+  one result every 16 tones (448 cycles at four lanes) and meets a slot of its
+  own every 16 cycles. It holds up to two results, oldest first.
+
+Sequencing
+  Tone words of a pass are exactly ``TP`` cycles apart, and a pass follows the
+  one before without a gap while a full bank waits. The pass word goes out
+  ``TP / 2`` cycles (rounded down) before the pass's first tone word. The pass
+  word loads a next-hypothesis register (and the next noise scales) in the
+  tile, which become current when tone 0 of the new pass enters the codebook
+  Gram unit. The hypothesis and rank then travel with ``G`` to the lanes and
+  with the sums to the result, because the last tone of one pass is still in
+  the lanes when the first tone of the next enters the Gram unit.
+
+Wake
+  The top raises wake at least three cycles ahead of the first word of a
+  report, and lowers it once every result of the report has been collected and
+  no further report has started. Each tile's root clock gate is enabled by the
+  wake bit (registered on an ungated flop), by the tile's reset and by
+  ``scan_en``. Only the wake register and the gate's enable stay ungated, so
+  wake can pass through a sleeping tile. A sleeping tile keeps its link
+  register, whose kind is idle and result slot empty, because the last words
+  before wake fell were idle.
+
+Timing
+  The broadcast reaches the last tile 16 cycles after the top's head register,
+  and a result from tile 0 reaches the tail register 16 cycles after it leaves
+  tile 0. The bound is 18 cycles, and the top spends none of the spare two.
+
+Memories
+--------
+
+==============  ===============  =====  =============================================
+instance        macro            count  use
+==============  ===============  =====  =============================================
+u_est_ram[0:5]  fakeram_256x128  6      estimates, bank 0 = 0 to 2, bank 1 = 3 to 5
+u_result_ram    fakeram_256x128  1      64 hypotheses x 16 subbands x 32 bits
+u_curve_ram     fakeram_256x64   1      MI-to-SINR curves, from the register port
+==============  ===============  =====  =============================================
+
+All are single-ported with a registered read and no write mask, each behind its
+own wrapper. Read data is used only in the cycle after a read.
+
+Estimate store
+  The ingress writes tone ``t`` of the fill bank at address ``t`` after its
+  fourth beat: SRAM ``3b + j`` takes bits ``[128j+127:128j]`` of the tone word
+  of bank ``b``. The channel Gram unit reads the three SRAMs of the full bank
+  at one address. The ingress never writes a bank that is full or in use, so
+  reads and writes never meet on one SRAM. A bank is released when its last
+  tone has been read in the report's last pass.
+
+Result store
+  Word ``64p + 4s + (t >> 2)`` holds subband ``s`` of pass ``p`` for the
+  tiles at positions ``4(t >> 2)`` to ``4(t >> 2) + 3``, position ``t`` in
+  bits ``[32(t & 3)+31:32(t & 3)]``. The pass of a result is
+  ``(res_hyp & 31) >> 3``. Results arrive in slot order, which need not follow
+  position order, so the collector keeps one staging word with four lane
+  flags for each of the four words of a subband, and writes a word only when
+  all four lanes have arrived. A collector write and a selector read that meet
+  in one cycle are ordered with the write first, and the read goes a cycle
+  later.
+
+  The store holds one report. Report ``n+1``'s pass-0 results overwrite report
+  ``n``'s pass-0 words about 450 cycles after report ``n+1`` starts, so the
+  selector reads pass ``p``'s 64 words once all have been written, during pass
+  ``p + 1`` (pass 3 during the next report's pass 0). It then reads the 16
+  words of that pass's best hypothesis again when it beats the running best,
+  and keeps their values in registers.
+
+Curve store
+  Written over the register port as two 32-bit halves: the low half is staged
+  in ``CURVE_LO`` and the word is written with the high half. The selector
+  reads it 17 times a report. A curve write that meets a selector read phase
+  waits until the phase ends (at most about 40 cycles) and never waits longer.
+
+Configuration shadows
+---------------------
+
+The noise scales, hypothesis mask and CQI thresholds are shadowed twice. The
+first copy is taken when the sequencer sends a report's first pass word, and
+the noise scales in every pass word of the report come from it. The second
+copy takes the mask and thresholds from the first when the selector begins
+the report, and serves its selection to the end. A write during a report
+therefore applies from the next report that starts after it.
+
+Clocks, resets and modes
+------------------------
+
+=======  =======  =========================================  =====================================
+clock    port     period                                     domain
+=======  =======  =========================================  =====================================
+clk      clk      904.2 ps (1,105.92 MHz, 9 x 122.88 MHz)    everything but the register port side
+clk_cfg  clk_cfg  4,069 ps (245.76 MHz), asynchronous to clk  request capture and acknowledge
+=======  =======  =========================================  =====================================
+
+Two modes are signed off. In ``func`` both clocks run at speed and
+``scan_en`` is 0 by case analysis. In ``shift`` both run at 10 ns and
+``scan_en`` is 1. Transition test uses launch-on-capture, so its capture paths
+are the ones ``func`` times. No chain mixes the two clocks, so no lockup latch
+is needed.
+
+Both resets are active low and synchronous to their own clock, because ASAP7
+scan flops have no asynchronous reset. The top registers ``rst_n`` at the port
+and sends it to the tiles through three more register stages (the tile
+registers it once more), so ``rst_n`` must be held low for at least six
+cycles. Every clock gate is open while its domain is in reset. ``est_ready``
+and ``rpt_valid`` are ANDed with the raw ``rst_n``, so neither is high while
+``rst_n`` is low. What each reset alone does to work in flight is in the
+interface description.
+
+Floorplan
+---------
+
+The tile is 1.5:1 tall and sized for 58% utilisation on the routed tile. Its
+core starts at 1.2 times the synthesized cell area (scan, hold guards, the
+tree and repair add about a fifth) and is corrected once after the first
+placement. ``link_in`` lies on the west edge and ``link_out`` on the east edge
+on M4, bit ``i`` of both on the same track, spread along the edge. ``clk``,
+``rst_n`` and the scan ports sit at the middle of the south edge on M5, next
+to the root clock gate. The tile routes on M1 to M5 and its supply pins are
+M5 straps.
+
+The top is a west control column and a tile array of two rows of eight with
+8 um channels. Row A (north) is in R0 and flows west to east; row B (south)
+is rotated 180 degrees, so it flows east to west and its south-edge pins also
+face the middle channel, where the clock, reset and scan distribution run. The
+link enters tile 0 at the west end of row A, turns at the east end on top
+repeaters, and leaves tile 15 at the west end of row B, next to the head and
+tail registers. The control column holds the ingress at the west edge, the
+estimate banks two SRAMs high with their pin edges facing logic channels, the
+Gram unit and sequencer next to the array, and the result store, curve store,
+selector, register block and formatter in the north-west near their ports. The
+top routes on M1 to M7, its grid runs M6 over the tiles' M5 straps, and M7
+carries its supply pins.
+
+Clock tree and power
+--------------------
+
+The top's tree runs from ``clk`` on the north edge above the middle of the
+array, with sixteen leaves in the middle channel at the tiles' clock pins and
+a balanced branch for the control column. At SS, insertion is at most 245 ps
+to a tile pin and 350 ps inside a tile, 595 ps in all to any tile flop, with
+80 ps of skew inside a tile and 100 ps across the hierarchy. The top's own
+flops are balanced to the tiles' arrival, since the head and tail registers
+talk to tiles 0 and 15. SRAM clock pins hang on the register tree.
+
+Idle standard-cell power must be at most 15% of full load, which the tile's
+root gate and the top's unit gates provide. The static IR budget of 2% per
+rail is split as 0.8% for the tile and 1.2% for the top, since their drops
+add; every SRAM is taken at 3 mW. SLVT is held to 32% of cells at each level.
+
+Scan
+----
+
+Every flop is a scan flop. Each tile has two balanced chains. The top has 17
+chains: chain ``k`` (0 to 15) runs through a share of the top's ``clk`` flops
+and then tile ``k``'s two chains; chain 16 holds the ``clk_cfg`` flops. Clock
+gates take ``scan_en`` on their test enable. No chain ends on a synchronizer
+stage. A chain hop between tiles has the link's hold hazard in ``shift`` and
+gets the same guard.
+
+Size
+----
+
+Filled in at the first synthesis.
