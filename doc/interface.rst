@@ -112,7 +112,7 @@ takes about ten ``clk_cfg`` cycles, more for a waiting curve write.
 ====  ===========  ====  ===========  =======================================================
 addr  name         kind  reset        content
 ====  ===========  ====  ===========  =======================================================
-0x0   ID           RO    0x4D435100   [31:8] identifier, [3:0] LANES
+0x0   ID           RO    0x4D4351nn   [31:8] identifier 0x4D4351, [7:4] 0, [3:0] LANES
 0x1   STATUS       RO    0            [7:0] dropped reports, [15:8] reports sent mod 256,
                                       [16] bank 0 full, [17] bank 1 full, [18] report in
                                       progress

@@ -174,11 +174,15 @@ Per-tone MI
 
       T = minstar(...minstar(minstar(0, L[0]), L[1])..., L[LANES-1])
 
-  ``T`` is ``-64 log2(1 + sum of weights)``. With ``B = rank * bits[m]``
-  (bits 2, 4, 6), the per-layer MI of the tone, unsigned with six fraction
-  bits, is::
+  ``T`` is ``-64 log2(1 + sum of weights)``. With ``B`` the bits of the
+  modulation (2, 4, 6), the MI of the tone per layer, unsigned with six
+  fraction bits, is::
 
-      MI = clamp(0, 64*B, 64*B + T) >> (rank - 1)
+      MI = clamp(0, 64*B, 64*B + T)
+
+  The same ``B`` serves both ranks. A modulation has as many terms as
+  ``2^B``, so with no signal (every weight 1) the MI of either rank is 0,
+  and with a clean channel it is ``B``.
 
 Subband sums and the result
   Subband ``s`` holds tones ``16s`` to ``16s + 15``. The tile adds the 16

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements alone, working concrete cases through it and recomputing its
+budgets. A second reading of the plan added cases C1 to C5. Each row gives the
+failing case, its severity, the fix now in the specification (or why there is
+none), and the test or run that covers it. Runs are the testbench's runs by
+their plusargs (``test=NAME``); "flat timing" is the project's timing of the
+whole hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At power-up the tiles' root gates are shut while ``rst_n`` is low, so
+       their synchronous reset never sees an edge and the link and tile control
+       stay unknown. A reset in mid-report freezes a tile before its reset
+       arrives.
+     - serious
+     - Every clock gate is open while its domain is in reset. The link's kind
+       and result-valid bits are reset. ``rst_n`` is held for the reset
+       pipeline depth plus two cycles (six cycles).
+     - four-state reset simulation; ``test=rst_mid``
+   * - R2
+     - A pass word changes the tile's hypothesis while tone 255 of the previous
+       pass is still in the Gram unit and lanes, so subband 15 is computed and
+       tagged with the wrong hypothesis.
+     - serious
+     - A next-hypothesis register becomes current when tone 0 of the new pass
+       enters the Gram unit, and the hypothesis travels with ``G`` and the
+       sums. Every tile changes rank at every pass boundary.
+     - ``test=workload`` (digest covers all 1,024 results)
+   * - R3
+     - With the report stream held for two reports, the next report's first
+       pass overwrites result words that the held report's selection still
+       needs.
+     - serious
+     - A report's first pass starts only when the formatter is empty. A held
+       stream fills both banks and drops ``est_ready``.
+     - ``test=held``
+   * - R4
+     - The report-time goal was fixed at 29,000 cycles although the
+       requirements accept 3 to 6 lanes with time scaling inversely.
+     - serious
+     - The goal is ``report_cycles x lanes`` at most 118,000, and the
+       workload prints both figures.
+     - goals check on ``test=workload``
+   * - R5
+     - Configuration written during report N is taken at report N+1's start,
+       but report N's selection runs during N+1's first pass, so N is selected
+       with N+1's mask or thresholds.
+     - serious
+     - Two shadow stages. The copy taken at a report's first pass word
+       travels with it until its selection ends.
+     - ``test=config``
+   * - R6
+     - A reset of one domain alone tears a register read or loses a write's
+       acknowledge.
+     - serious
+     - ``cfg_ack`` and ``cfg_rdata`` come only from ``clk_cfg`` registers.
+       The ``clk`` side's read data register has no reset. The interface
+       description states what each reset alone does.
+     - ``test=rst_mid``, ``test=rst_cfg``, ``test=first_access``
+   * - R7
+     - The link hop's hold guard counted only tile-to-tile mismatch and OCV,
+       and missed the port register's offset from its tile's mean and the
+       scan hop's two registers.
+     - serious
+     - Minimum input delay of about -100 ps on ``link_in``, ``rst_n`` and
+       ``scan_in``, derived in the constraints document.
+     - flat timing at FF and SS, func and shift (after routing)
+   * - R8
+     - A tile outline sized from the synthesized area at 58% ends at 64 to 79%
+       once scan, hold guards, the tree and repair are in.
+     - serious
+     - The core is sized from 1.2 times the synthesized area and corrected
+       once after the first placement.
+     - utilization check on the routed tile
+   * - R9
+     - Tile views written with a driving cell on ``clk`` add about 25 ps to
+       every arc, so top timing on the views disagrees with flat timing.
+     - serious
+     - Views are written one corner a session from an SDC without
+       ``set_driving_cell``.
+     - Liberty against flat comparison at SS, TT and FF
+   * - R10
+     - Without framing, ``rst_n`` alone after beat 517 makes every later
+       report straddle two of the source's reports.
+     - minor
+     - ``est_last`` marks beat 1,023. Any other count drops the report,
+       counts it and realigns.
+     - ``test=rst_mid``, ``test=misframed``
+   * - R11
+     - With ``rst_n`` registered at the port, ``est_ready`` and ``rpt_valid``
+       are still high at the first edge at which the registered reset acts.
+     - minor
+     - Both are ANDed with the raw ``rst_n``.
+     - bench assertions in every run
+   * - R12
+     - A curve write that waits for the end of a report never completes under
+       sustained traffic. A 64-bit curve word cannot be written from 32-bit
+       data without a write mask.
+     - minor
+     - A curve write waits only for the selector's curve read phase. The low
+       half is staged and the word written with the high half.
+     - ``test=config``
+   * - R13
+     - Writing each 32-bit result into a 128-bit word as it arrives wipes
+       the other three lanes.
+     - minor
+     - The collector assembles the four results of a word and writes once.
+     - ``test=workload`` (digest)
+   * - R14
+     - The cell ceilings of 46,000 and 32,000 would let a tile three times
+       its plan pass the size check.
+     - minor
+     - No change. The ceiling allows for synthesis settings. Counts are
+       held to the plan by ``LANES`` and reported against it.
+     - cell counts in the specification and README
+   * - R15
+     - Without a rule, report N+1's first results overwrite report N's pass-0
+       words before a selector that reads after the last pass gets to them.
+     - minor
+     - The selector reads each pass during the following pass and keeps the
+       running best in registers.
+     - ``test=workload`` (back-to-back reports)
+   * - R16
+     - A 130 um control column makes the top 3.4:1.
+     - minor
+     - Column sized from the SRAM stacks and logic, about 95 um.
+     - aspect and channel check on the top
+   * - C1
+     - ``rst_n`` alone just after a read's acknowledge: the ``clk`` side
+       clears its acknowledge, sees the request still high, runs the read
+       again and gives a second acknowledge, which the user takes as the
+       answer to its next access.
+     - serious
+     - The ``clk`` side's request synchronizer, acknowledge and read data are
+       not reset by ``rst_n``. The acknowledge clears only when the
+       synchronized request is low. No access starts during reset, and only an
+       access not yet performed runs after it.
+     - ``test=rst_mid`` (read in flight), acknowledge-count assertion
+   * - C2
+     - After ``rst_cfg_n`` alone, a curve write still waiting for the
+       selector completes and its acknowledge answers the user's next access.
+     - serious
+     - An access whose request falls before its acknowledge is finished
+       without one, and the new request is a new access.
+     - ``test=rst_cfg``
+   * - C3
+     - The top's IR analysis would load the grid with the SRAMs only, since
+       the tile views carry no power, although the tiles hold nearly all
+       cells.
+     - serious
+     - The top's drop is taken with each tile's power from the tile's own
+       sign-off run, which is the sign-off tool's rule for a hardened block.
+       A project check fails if any tile instance carries no current.
+     - top sign-off ``ir`` with the tile-current check (after routing)
+   * - C4
+     - An overlong report (source restarts after 500 beats) is marked full
+       after 1,024 beats and processed from mixed channels before its late
+       ``est_last`` can drop it.
+     - minor
+     - A bank is full only when beat 1,023 carries ``est_last``. Otherwise
+       all beats through the next ``est_last`` are discarded, the bank reused
+       and one drop counted.
+     - ``test=misframed``
+   * - C5
+     - The sixteen results of a subband arrive in slot order (for example
+       2 to 15, then 0 and 1), so a collector with one staging word writes
+       word 0 with the wrong upper lanes.
+     - serious
+     - One staging word with four lane flags for each of the four words of a
+       subband. A word is written only when all four lanes have arrived.
+     - ``test=workload`` (digest), every report
