@@ -1,0 +1,96 @@
+{
+  "top": "musca_top",
+  "files": [
+    "rtl/common/musca_pkg.sv",
+    "rtl/common/musca_clock_gate.sv",
+    "rtl/common/musca_sync.sv",
+    "rtl/tile/musca_codebook_gram.sv",
+    "rtl/tile/musca_jacobian_acc.sv",
+    "rtl/tile/musca_link_stage.sv",
+    "rtl/tile/musca_pair_lane.sv",
+    "rtl/tile/musca_subband_sums.sv",
+    "rtl/tile/musca_tile_ctrl.sv",
+    "rtl/tile/musca_tile.sv",
+    "rtl/top/musca_collector.sv",
+    "rtl/top/musca_formatter.sv",
+    "rtl/top/musca_gram.sv",
+    "rtl/top/musca_ingress.sv",
+    "rtl/top/musca_regs.sv",
+    "rtl/top/musca_selector.sv",
+    "rtl/top/musca_sequencer.sv",
+    "rtl/top/musca_sram_256x128.sv",
+    "rtl/top/musca_sram_256x64.sv",
+    "rtl/top/musca_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.069,
+      "target_ns": 4.069
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "musca_tb",
+    "files": [
+      "tb/musca_est_source.sv",
+      "tb/musca_report_checker.sv",
+      "tb/musca_port_checker.sv",
+      "tb/musca_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=held +seed=2",
+      "+test=config +seed=3",
+      "+test=rst_clk +seed=4",
+      "+test=rst_cfg +seed=5",
+      "+test=first_cycle +seed=6",
+      "+test=framing +seed=7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/musca_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "musca_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/musca_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "report_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,40 @@
+include = "signoff/musca_tile.limits.toml"
+design = "designs/musca_tile.json"
+patience = 2
+
+[files]
+synth = "build/musca_tile/synth/musca_tile.v"
+def = "build/musca_tile/6_final.def"
+gds = "build/musca_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/musca_tile.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/musca_tile.sdc"]
+vars = { sdc_mode = "shift" }
+
+# link hop budgets, derived in the constraints document
+[[timing.port]]
+name = "link_in*"
+modes = ["func"]
+input_ns = [-0.100, 0.200]
+
+[[timing.port]]
+name = "link_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

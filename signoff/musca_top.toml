@@ -1,0 +1,42 @@
+include = "signoff/musca_top.limits.toml"
+design = "designs/musca_top.json"
+patience = 4
+
+[files]
+synth = "build/musca_top/synth/musca_top.v"
+def = "build/musca_top/6_final.def"
+gds = "build/musca_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/musca_top.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/musca_top.sdc"]
+vars = { sdc_mode = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "musca_tile"
+lef = "build/musca_tile/views/musca_tile.lef"
+gds = "build/musca_tile/6_final.gds"
+lib = { slow = "build/musca_tile/views/musca_tile_ss.lib", typical = "build/musca_tile/views/musca_tile_tt.lib", fast = "build/musca_tile/views/musca_tile_ff.lib" }
+report = "build/signoff/musca_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
