@@ -3,7 +3,7 @@ design = "designs/musca_tile.json"
 patience = 2
 
 [files]
-synth = "build/musca_tile/synth/musca_tile.v"
+synth = "build/synth/musca_tile/musca_tile.v"
 def = "build/musca_tile/6_final.def"
 gds = "build/musca_tile/6_final.gds"
 
@@ -20,12 +20,22 @@ vars = { sdc_mode = "shift" }
 # link hop budgets, derived in the constraints document
 [[timing.port]]
 name = "link_in*"
-modes = ["func"]
 input_ns = [-0.100, 0.200]
 
 [[timing.port]]
 name = "link_out*"
-modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.100, 0.450]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.100, 0.200]
+
+[[timing.port]]
+name = "scan_out*"
 output_ns = [0.0, 0.300]
 
 [[timing.port]]

@@ -3,7 +3,7 @@ design = "designs/musca_top.json"
 patience = 4
 
 [files]
-synth = "build/musca_top/synth/musca_top.v"
+synth = "build/synth/musca_top/musca_top.v"
 def = "build/musca_top/6_final.def"
 gds = "build/musca_top/6_final.gds"
 

@@ -1,0 +1,61 @@
+# musca_tile constraints, in ps and fF
+
+# mode: func, shift, or layout (func clock with scan_en left free)
+if {![info exists sdc_mode]} {
+    set sdc_mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
+}
+if {$sdc_mode ni {func shift layout}} {
+    error "musca_tile.sdc: unknown mode $sdc_mode"
+}
+
+# clk
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 904.2}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan enable
+# Held at 0 in function and at 1 in shift, so each mode times only its own paths through the scan muxes.
+# The layout mode leaves it free, so that hold repair also covers the shift paths.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# loads and drivers
+# Timing views are written with no driving cell, so set no_port_drivers for them.
+set_load 5 [all_outputs]
+if {![info exists no_port_drivers] && ![info exists ::env(SDC_NO_PORT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_max_transition 200 [current_design]
+
+# port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# link
+# The minimum of -100 ps makes the tile's own hold repair build the guard for the hop between tiles.
+set_input_delay {*}$outside -max 200 [get_ports {link_in[*]}]
+set_input_delay {*}$outside -min -100 [get_ports {link_in[*]}]
+set_output_delay {*}$outside -max 310 [get_ports {link_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {link_out[*]}]
+
+# reset
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
+set_input_delay {*}$outside -min -100 [get_ports rst_n]
+
+# scan
+set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -100 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 310 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 450 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
