@@ -167,10 +167,15 @@ two register accesses           cannot overlap: the handshake allows one at a ti
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset.
-``est_ready`` and ``rpt_valid`` are low while ``rst_n`` is low, and
-``cfg_ack`` and ``cfg_rdata`` are 0 from the first ``clk_cfg`` edge at which
-``rst_cfg_n`` is low. ``rst_n`` must be low for at least six ``clk`` cycles
+No port accepts a transfer while the logic behind it is in reset. The
+``clk`` domain is in reset at every edge at which ``rst_n`` was already
+sampled low at the edge before, because the port registers ``rst_n`` first.
+``est_ready`` and ``rpt_valid`` are registers reset by the raw ``rst_n``, so
+both are low from the first edge at which ``rst_n`` is sampled low. A transfer
+can therefore complete at that first edge, while the logic behind the port is
+not yet in reset (the reset then discards it), and at no later edge until
+``rst_n`` has been sampled high. ``cfg_ack`` and ``cfg_rdata`` are 0 from the
+first ``clk_cfg`` edge at which ``rst_cfg_n`` is low. ``rst_n`` must be low for at least six ``clk`` cycles
 and ``rst_cfg_n`` for at least two ``clk_cfg`` cycles.
 
 ``rst_n`` alone

@@ -367,8 +367,11 @@ scan flops have no asynchronous reset. The top registers ``rst_n`` at the port
 and sends it to the tiles through three more register stages (the tile
 registers it once more), so ``rst_n`` must be held low for at least six
 cycles. Every clock gate is open while its domain is in reset. ``est_ready``
-and ``rpt_valid`` are ANDed with the raw ``rst_n``, so neither is high while
-``rst_n`` is low. What each reset alone does to work in flight is in the
+and ``rpt_valid`` are registers that take the raw ``rst_n`` as their own
+synchronous reset, so both are low from the first edge at which ``rst_n`` is
+sampled low, one edge before the registered reset acts on the rest of the
+domain. A combinational AND with the port would leave a port-to-port path that
+the two port budgets cannot fit. What each reset alone does to work in flight is in the
 interface description.
 
 Floorplan
