@@ -428,4 +428,37 @@ gets the same guard.
 Size
 ----
 
-Filled in at the first synthesis.
+The first synthesis of the tile at four lanes (SS corner, registers kept, scan
+flops swapped in after synthesis one for one) gave 14,854 cells, well under
+the plan's 23,000. Each lane costs about 1,300 cells, so five lanes give about
+16,100 and six about 17,400. Six lanes would need a tone every 19 cycles from
+the channel Gram unit, which takes 20, so ``LANES`` is 5: the count nearest
+the plan that the top can feed. A report then takes ``4 x 256 x 23`` = 23,552
+cycles of tone issue, and ``report_cycles x lanes`` is about 117,800 against
+the goal of 118,000.
+
+The tile at five lanes synthesizes to 16,770 cells:
+
+=========================  ======  =====
+unit                       cells   plan
+=========================  ======  =====
+codebook Gram unit         5,497   2,500
+pair-metric lanes (5)      6,539   9,500
+Jacobian-log accumulators  2,700   3,500
+subband sums               425     1,300
+tile control               576     1,500
+link stage                 428     700
+root gate and glue         605     4,000
+total                      16,770  23,000
+=========================  ======  =====
+
+The codebook Gram unit is twice its estimate, because it holds the whole
+288-bit ``R`` of a tone and forms eight exact 24-bit sums. The lanes are
+smaller than planned, because the coefficients are small constants and the
+multiplies reduce to shifts and adds ahead of one 16-bit noise product. The
+plan's 4,000 cells of clock, scan and hold cells are not synthesized cells:
+scan flops replace flops one for one, and hold buffers come with the layout.
+
+The top's own logic is about 14,900 cells in a first synthesis with the tile
+as a black box. Its unit counts are in the README with the run that gives
+them.
