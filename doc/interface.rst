@@ -139,6 +139,14 @@ specification). A write takes effect in the register at once and in the
 engine from the next report that starts after it. A report already started
 keeps the values it started with, through its selection.
 
+A ``CURVE_HI`` write that the ``clk`` side samples while the selector reads
+the curve store waits until the reads end, and is then performed and
+acknowledged. The selector reads the curve store in 17 consecutive cycles,
+once the report's last pass has been read and the formatter is empty. When
+the report stream is held, the formatter empties at the edge that takes the
+previous report's last word, and the read phase occupies the 17 cycles that
+follow that edge. A write can therefore wait at most 17 ``clk`` cycles.
+
 Where requests meet
 -------------------
 
