@@ -26,16 +26,18 @@ module musca_report_checker (
     $readmemh({"tests/cases/", test, "/expect.hex"}, expected);
   end
 
+  // A word may still be taken at the first edge with rst_n low, before the
+  // reset acts, so it is checked before the cut is applied.
+  logic rst_n_q = 1'b1;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      // a report cut by rst_n is abandoned and the next one starts at word 0
-      if (word != 0) begin
-        $display("checker: report %0d cut by rst_n after %0d words", done, word);
-        done <= done + 1;
-      end
-      word <= 0;
-      since_reset <= 0;
-    end else if (rpt_valid && rpt_ready) begin
+    int next_word;
+    int next_done;
+    int next_sent;
+    next_word = word;
+    next_done = done;
+    next_sent = since_reset;
+    if (rst_n_q && rpt_valid && rpt_ready) begin
       if (done >= total) begin
         $error("unexpected report word %08h after %0d reports", rpt_data, total);
       end else begin
@@ -47,13 +49,28 @@ module musca_report_checker (
       if (word == 4) begin
         $display("checker: report %0d taken", done);
         drops_expected <= expected[6*done + 5];
-        done <= done + 1;
-        since_reset <= since_reset + 1;
-        word <= 0;
+        next_done = done + 1;
+        next_sent = since_reset + 1;
+        next_word = 0;
       end else begin
-        word <= word + 1;
+        next_word = word + 1;
       end
     end
+
+    // a report cut by rst_n is abandoned and the next one starts at word 0
+    if (!rst_n) begin
+      if (next_word != 0) begin
+        $display("checker: report %0d cut by rst_n after %0d words", next_done, next_word);
+        next_done = next_done + 1;
+      end
+      next_word = 0;
+      next_sent = 0;
+    end
+
+    word <= next_word;
+    done <= next_done;
+    since_reset <= next_sent;
+    rst_n_q <= rst_n;
   end
 
 endmodule

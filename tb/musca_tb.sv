@@ -163,6 +163,11 @@ module musca_tb;
   bit cfg_busy = 1'b0;
   int latency_min = 1000;
   int latency_max = 0;
+  int last_latency = 0;
+
+  // curve writes made outside the window before a report's first word
+  bit in_window = 1'b0;
+  int curve_latency_max = 0;
 
   task automatic cfg_start(input logic we, input logic [3:0] addr, input logic [31:0] data);
     while (cfg_busy) @(posedge clk_cfg);
@@ -178,9 +183,12 @@ module musca_tb;
   task automatic cfg_finish(input int latency);
     @(negedge clk_cfg);
     cfg_req <= 1'b0;
+    last_latency = latency;
     if (!(cfg_we && cfg_addr == 4'hE)) begin
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
+    end else if (!in_window && latency > curve_latency_max) begin
+      curve_latency_max = latency;
     end
     do @(posedge clk_cfg); while (cfg_ack === 1'b1);
     cfg_busy = 1'b0;
@@ -223,6 +231,7 @@ module musca_tb;
     cfg_start(1'b1, addr, data);
     latency = 0;
     cut = 1'b1;
+    read_data = 'x;
     while (latency < cut_at) begin
       @(posedge clk_cfg);
       latency++;
@@ -241,8 +250,8 @@ module musca_tb;
       if (clk_cfg) @(negedge clk_cfg);
       rst_cfg_n <= 1'b1;
       cfg_busy = 1'b0;
+      cfg_access(1'b0, read_addr, 32'h0, read_data);
     end
-    cfg_access(1'b0, read_addr, 32'h0, read_data);
   endtask
 
   // config lines at one point; curve words are written only when curves is set
@@ -257,7 +266,7 @@ module musca_tb;
         logic [31:0] data;
         cfg_cut(addr, config_lines[i][31:0], latency_min - 1, addr, cut, data);
         if (!cut) $error("write to %h was acknowledged ahead of the cut", addr);
-        if (data !== config_lines[i][31:0]) $error("write to %h cut by rst_cfg_n did not take effect: reads %08h", addr, data);
+        else if (data !== config_lines[i][31:0]) $error("write to %h cut by rst_cfg_n did not take effect: reads %08h", addr, data);
         $display("rst_cfg_n cut a write to %h after %0d cycles; it reads back %08h", addr, latency_min - 1, data);
       end else begin
         cfg_write(addr, config_lines[i][31:0]);
@@ -478,41 +487,63 @@ module musca_tb;
     finish_run();
   endtask
 
-  // rst_cfg_n alone: a write cut at point 1, and a curve write cut while it waits
+  // rst_cfg_n alone: a write cut at point 1, then curve writes back to back
+  // through the window before each report's first word, until one of them
+  // waits for the selector's curve read phase and is cut
   task automatic run_rst_cfg();
     logic [31:0] data;
     bit cut;
-    bit waited;
     longint predicted;
+    longint issued;
+    int waits;
+    int writes;
     logic [7:0] address;
     power_up();
     read_id();
     apply_point(0, 1'b0, 1'b1);
     source_run = 1'b1;
     apply_point(0, 1'b1, 1'b0);
+    if (curve_latency_max == 0) $error("no curve write was made before the reports");
+    $display("curve writes before the first report took at most %0d clk_cfg cycles", curve_latency_max);
 
     // curve words 192 and up are never read, so they can be written at any time
-    waited = 1'b0;
-    for (int k = 1; k < plan[2] && !waited; k++) begin
+    cut = 1'b0;
+    waits = 0;
+    writes = 0;
+    for (int k = 1; k < plan[2] && !cut; k++) begin
       wait_reports(k);
       predicted = start_cycle[k - 1] + report_period;
-      while (cycle < predicted - 400) @(posedge clk);
-      cfg_write(4'hC, 32'd192);
-      cfg_write(4'hD, 32'h0);
+      // the writes are about 50 cycles apart, so each window starts 12 cycles
+      // later than the one before to sweep their phase against the read phase
+      while (cycle < predicted - 600 + 12 * (k - 1)) @(posedge clk);
       address = 8'd192;
-      while (cycle < predicted + 100 && address < 8'd255 && !waited) begin
-        cfg_cut(4'hE, 32'h0, latency_max + 2, 4'hC, cut, data);
+      cfg_write(4'hC, {24'h0, address});
+      cfg_write(4'hD, 32'h0);
+      in_window = 1'b1;
+      while (cycle < predicted + 200 && done == k && !cut) begin
+        issued = cycle;
+        cfg_cut(4'hE, 32'h0, curve_latency_max + 1, 4'hC, cut, data);
         address++;
+        writes++;
         if (cut) begin
-          waited = 1'b1;
+          $display("curve write at cycle %0d (%0d before report %0d) waited past %0d clk_cfg cycles and was cut; CURVE_ADDR reads %0d",
+                   issued, predicted - issued, k, curve_latency_max + 1, data);
           if (data !== {24'h0, address}) $error("curve write cut while waiting did not take effect: CURVE_ADDR %08h, expected %02h", data, address);
-          $display("curve write to %0d waited more than %0d cycles and was cut; CURVE_ADDR reads %0d", address - 1, latency_max + 2, data);
-        end else if (data !== {24'h0, address}) begin
-          $error("CURVE_ADDR reads %08h after a curve write, expected %02h", data, address);
+          if (last_latency < latency_min) $error("the read after the cut took %0d clk_cfg cycles, less than any access before", last_latency);
+        end else if (last_latency > curve_latency_max) begin
+          waits++;
+          $display("curve write at cycle %0d (%0d before report %0d) waited, %0d clk_cfg cycles", issued, predicted - issued, k, last_latency);
         end
       end
+      in_window = 1'b0;
+      $display("window before report %0d: curve writes up to word %0d", k, address);
     end
-    if (!waited) $error("no curve write met a selector read phase");
+    if (!cut) $error("no curve write met a selector read phase: %0d writes in the windows, %0d waited briefly", writes, waits);
+
+    // the port still works and every later access gets its own acknowledge
+    cfg_write(4'hE, 32'h0);
+    address++;
+    cfg_check(4'hC, 32'hFF, {24'h0, address});
     finish_run();
   endtask
 
@@ -520,7 +551,9 @@ module musca_tb;
   task automatic run_first_cycle();
     logic [31:0] data;
     logic [31:0] reset_values [0:15];
+    logic [3:0] read_only [0:3];
     point_from = 1 << 20;
+    read_only = '{4'h0, 4'h1, 4'h7, 4'hF};
     reset_values = '{32'h0, 32'h0, 32'h100, 32'h100, 32'h100, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0,
                      32'h1008_00F8, 32'h3028_2018, 32'h5048_4038, 32'h0068_6058, 32'h0, 32'h0, 32'h0, 32'h0};
     pause_at = plan[4];
@@ -542,6 +575,11 @@ module musca_tb;
       end
     join
     for (int addr = 1; addr < 16; addr++) cfg_check(addr[3:0], addr == 1 ? 32'h0000_FFFF : 32'hFFFF_FFFF, reset_values[addr]);
+
+    // writes to read-only and unused addresses are ignored
+    foreach (read_only[i]) cfg_write(read_only[i], 32'hFFFF_FFFF);
+    cfg_check(4'h0, 32'hFFFF_FFFF, {28'h4D43510, lanes[3:0]});
+    foreach (read_only[i]) if (read_only[i] != 4'h0) cfg_check(read_only[i], 32'hFFFF_FFFF, reset_values[read_only[i]]);
     apply_point(0, 1'b1, 1'b0);
 
     // rst_cfg_n alone, with a write and a read back from its first cycle
@@ -571,7 +609,7 @@ module musca_tb;
     finish_run();
   endtask
 
-  // a short and an overlong report between good ones
+  // a short and an overlong report between good ones, then a run of lone est_last beats
   task automatic run_framing();
     power_up();
     read_id();
@@ -581,9 +619,16 @@ module musca_tb;
     while (sent < plan[4]) @(posedge clk);
     wait_cycles(30);
     cfg_check(4'h1, 32'hFF, 32'd1);
+    pause_at = plan[5];
     while (sent < plan[5]) @(posedge clk);
     wait_cycles(30);
     cfg_check(4'h1, 32'hFF, 32'd2);
+    pause_at = 1 << 30;
+
+    // lone beats with est_last push the drop count into saturation
+    while (sent < plan[6]) @(posedge clk);
+    wait_cycles(30);
+    cfg_check(4'h1, 32'hFF, 32'd255);
     finish_run();
   endtask
 

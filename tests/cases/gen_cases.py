@@ -42,6 +42,7 @@ ADDR = {
 }
 CUT = 1
 CURVE_WORDS = 192
+LONE_LASTS = 260
 
 
 def read_lanes():
@@ -67,6 +68,12 @@ def los_channel(seed, beam, phase, error):
         for antenna in range(4):
             beats.append(model.pack_beat([(int(codes[tone, antenna, p, 0]), int(codes[tone, antenna, p, 1])) for p in range(4)]))
     return beats
+
+
+def corner_channel():
+    """Every sample at -2048 - 2048j: the only input that saturates R, and it saturates G both ways."""
+    sample = (-2048, -2048)
+    return [model.pack_beat([sample] * 4) for _ in range(4 * model.TONES)]
 
 
 def channel(seed, kind="multipath", snr_db=30.0):
@@ -217,7 +224,8 @@ def main():
     # rst_cfg_n alone: a write cut at point 1, and waiting curve writes
     writes = noise_writes(base_noise, 0) + curve_writes(curves, 0, CURVE_WORDS, 0)
     writes += [(CUT, 1, ADDR["NOISE_64QAM"], 0x0733)]
-    run = simple_run("rst_cfg", [channel(51), channel(52, "los"), channel(53), channel(54, "flat")], writes)
+    kinds = ("multipath", "los", "multipath", "flat")
+    run = simple_run("rst_cfg", [channel(51 + k, kinds[k % 4]) for k in range(5)], writes)
     run.extra = [0x0733]
     runs.append(run)
 
@@ -237,15 +245,18 @@ def main():
     run = Run("framing")
     run.writes = noise_writes(base_noise, 0) + curve_writes(curves, 0, CURVE_WORDS, 0)
     registers, _ = apply(run.writes, reset, curves, {0})
-    good, short, long, after = channel(71), channel(72), channel(73, "los"), channel(74)
+    good, short, long, after = channel(71), channel(72), channel(73, "los"), corner_channel()
     run.send(good)
-    run.add_report(good, registers, curves, 0, 2)
+    run.add_report(good, registers, curves, 0, 255)
     short_end = run.send(short[:601]) + 601
     long_end = run.send(long[:500], last_at=-1) + 500
     long_end = run.send(long) + 1024
+    lone_end = long_end
+    for _ in range(LONE_LASTS):
+        lone_end = run.send(short[:1]) + 1
     run.send(after)
-    run.add_report(after, registers, curves, 1, 2)
-    run.extra = [short_end, long_end]
+    run.add_report(after, registers, curves, 1, 255)
+    run.extra = [short_end, long_end, lone_end]
     runs.append(run)
 
     for run in runs:

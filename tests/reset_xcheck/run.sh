@@ -23,6 +23,7 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 MODEL
 
-poppy sim -f "$build/files.f" --top musca_reset_tb --seed 1 --threads 2 > "$build/sim.log" 2>&1 || true
+: "${SIM:?the simulator command, from the make include}"
+$SIM -f "$build/files.f" --top musca_reset_tb > "$build/sim.log" 2>&1 || true
 tail -3 "$build/sim.log"
 grep -q "RESET XCHECK PASS" "$build/sim.log"
