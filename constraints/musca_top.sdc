@@ -34,13 +34,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
-# scan enable
-# Held at 0 in function and at 1 in shift, so each mode times only its own paths through the scan muxes.
-# The layout mode leaves it free, so that hold repair also covers the shift paths.
+# scan enable and resets
+# In func scan_en is held at 0, and in shift at 1, so each mode times only its own paths through
+# the scan muxes. The layout mode leaves it free, so that hold repair also covers the shift paths.
+# Both resets are held inactive through every shift, so in shift they are held at 1. That also
+# removes the reset terms of est_ready and rpt_valid from the shift paths.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports {rst_n rst_cfg_n}]
 }
 
 # loads and drivers
@@ -86,6 +89,7 @@ set_input_delay {*}$on_cfg -max $budget [get_ports rst_cfg_n]
 set_input_delay {*}$on_cfg -min 0 [get_ports rst_cfg_n]
 
 # scan: chains 0 to 15 and scan_en on clk, chain 16 on clk_cfg
+# Every chain starts and ends on the top's own flops beside its ports, so the func budgets hold too.
 set budget [expr {($share > 0 ? $share : 0.40) * $clk_period}]
 for {set k 0} {$k < 16} {incr k} {
     set_input_delay {*}$on_clk -max $budget [get_ports "scan_in\[$k\]"]
@@ -93,7 +97,9 @@ for {set k 0} {$k < 16} {incr k} {
     set_output_delay {*}$on_clk -max $budget [get_ports "scan_out\[$k\]"]
     set_output_delay {*}$on_clk -min 0 [get_ports "scan_out\[$k\]"]
 }
-set_input_delay {*}$on_clk -max $budget [get_ports scan_en]
+# scan_en never switches at speed, since transition test launches on capture, so the layout mode
+# gives it the whole period to reach the sixteen tiles.
+set_input_delay {*}$on_clk -max [expr {$sdc_mode eq "layout" ? 0 : $budget}] [get_ports scan_en]
 set_input_delay {*}$on_clk -min 0 [get_ports scan_en]
 set budget [expr {($share > 0 ? $share : 0.40) * $cfg_period}]
 set_input_delay {*}$on_cfg -max $budget [get_ports {scan_in[16]}]
@@ -110,23 +116,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
 
-# Address, write flag and data of the register port are held from before cfg_req rises until
-# cfg_ack, and clk samples them only after the synchronized request, so from the ports into clk
-# they get one clk_cfg period, which their 40% budget fits in.
+# Only cfg_req is registered in clk_cfg. Address, write flag and data go straight into the clk
+# registers of the access, which load them after the synchronized request, and the master holds
+# them from before cfg_req rises until cfg_ack. So these ports get one clk_cfg period into clk.
 set_max_delay -ignore_clock_latency -from [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}] -to [get_clocks clk] $cfg_period
-
-# scan outputs in function
-# A chain's last register drives its scan_out port straight from inside a tile, and in func the
-# port is never observed: launch-on-capture shifts the captured values out in shift, which times
-# these paths at 10 ns. So in func the paths to scan_out are false.
-if {$sdc_mode eq "func"} {
-    set_false_path -to [get_ports {scan_out[*]}]
-}
-
-# reset gating of the stream handshakes in shift
-# est_ready and rpt_valid are gated by the raw rst_n, a path from port to port. In shift the two
-# budgets take half the period each and leave nothing for it, and rst_n is held high through
-# every shift, so that path is false in shift.
-if {$sdc_mode eq "shift"} {
-    set_false_path -from [get_ports rst_n] -to [get_ports {est_ready rpt_valid}]
-}

@@ -6,43 +6,47 @@ control column on its west side that holds the eight SRAMs and the top's own
 logic. The link enters tile 0 at the west end of the north row (row A), runs
 east through tiles 0 to 7, turns down at the east end into tile 8, runs west
 through row B and leaves tile 15 beside the column again, so the head and tail
-registers sit next to each other. The figures below are for the tile's planned
-outline of 69.12 x 103.68 um. The scripts in ``flow/musca_top`` take every size
-from the LEF views, so a new tile outline moves the numbers but not the plan.
+registers sit next to each other. The scripts in ``flow/musca_top`` take every
+size from the LEF views, so a new tile outline moves the numbers but not the
+plan. The figures below are for the tile at five lanes, 58.698 x 86.94 um.
 
 Sizes
 -----
 
 Every tile pin must land on a routing track of the top, so the tile pitch is
 rounded up to a whole number of M4 and M5 tracks (0.048 um). With an 8 um
-channel, the pitch is 69.12 + 8 = 77.12 um, rounded up to 77.136 um. Row A
-stands in R0 and row B in R180. Rotating a tile by 180 degrees moves each pin to
-``origin + size - offset``, so the two rows sit 24 nm apart in x. The placement
-script moves each tile by less than one track until ``link_in[0]`` and ``clk``
-are on track. It then checks that every one of the 351 bits leaves one tile and
-enters the next on the same M4 track, and stops if a bit does not.
+channel, the pitch is 58.698 + 8 = 66.698 um, rounded up to 66.72 um. Row A
+stands in R0 and row B in R180. Rotating a tile by 180 degrees moves each pin
+to ``origin + size - offset``, so the macro script moves each tile by less
+than one track until ``link_in[0]`` and ``clk`` are on track. It then checks
+that every one of the 351 bits leaves one tile and enters the next on the same
+M4 track, and stops if a bit does not. The snapping leaves the middle channel
+at 7.992 um and the channels in a row at 8.022 um.
 
-===========================  =============  ==========================================
-item                         size (um)      derivation
-===========================  =============  ==========================================
-tile                         69.12 x 103.68  planned outline (1.5:1, 58% utilization)
-channel between tiles        8.016          8 um rounded up to the track grid
-middle channel               8.04           8 um, row A's origin on an M4 track
-tile array                   609.07 x 215.4  8 x 69.12 + 7 x 8.016, 2 x 103.68 + 8.04
-SRAM column                  86.88          4 x 16.72 + 2 x 10 (two logic channels)
-link strip                   10.0           head and tail registers, west of tiles 0 and 15
-control column               96.88          SRAM column and link strip
-turn strip                   10.0           351 link wires turning down on M3 and M5
-north strip                  4.32           port buffers and the clock root
-core                         715.99 x 219.78 rounded to the site (0.054) and row (0.27)
-die                          718.15 x 221.94 core plus 1.08 on each side
-===========================  =============  ==========================================
+===========================  ===============  ==========================================
+item                         size (um)        derivation
+===========================  ===============  ==========================================
+tile                         58.698 x 86.94   the tile's LEF view
+channel between tiles        8.022            8 um rounded up to the track grid
+tile array                   525.738 x 181.88 8 x 58.698 + 7 x 8.022, 2 x 86.94 + 8
+SRAM column                  86.88            4 x 16.72 + 2 x 10 (two logic channels)
+link strip                   10.0             head and tail registers, west of tiles 0 and 15
+control column               96.88            SRAM column and link strip
+turn strip                   10.04            351 link wires turning down on M3 and M5
+north strip                  4.32             port buffers and the clock root
+core                         632.664 x 186.3  rounded to the site (0.054) and row (0.27)
+die                          634.824 x 188.46 core plus 1.08 on each side
+===========================  ===============  ==========================================
 
-The die is 3.24:1. The plan's 705 x 225 um (3.1:1) left out the two 10 um
-strips at the ends of the link. The turn strip is the narrowest that carries
-the 351 turning wires on two vertical layers (176 x 0.048 um on M5 and 175 x
-0.036 um on M3, 8.4 um at most) and still gets rows and taps for a few
-repeaters.
+The die is 3.37:1. Its height is fixed by the two tile rows and the middle
+channel. At 3:1 the die would be 565 um wide, which leaves about 40 um west of
+the array, and the eight SRAMs need 86.88 um there even when stacked two high
+(each is 84 um tall, so a third one does not fit in the 186 um core). We
+therefore keep the narrowest column that holds the SRAMs with their pin
+channels and accept 3.37:1 rather than add area. The turn strip is the
+narrowest that carries the 351 turning wires on two vertical layers (176 x
+0.048 um on M5 and 175 x 0.036 um on M3, 8.4 um at most) and still gets rows
+and taps for a few repeaters.
 
 The SRAM column
 ---------------
@@ -50,28 +54,30 @@ The SRAM column
 The fakeram macros are 16.72 um wide, with every signal pin on the west edge on
 M4. From the west, the column holds:
 
-==========================  ===========  =====  =======================================
-position                    instances    turn   pins face
-==========================  ===========  =====  =======================================
+==========================  ============  =====  =======================================
+position                    instances     turn   pins face
+==========================  ============  =====  =======================================
 x = 1.08, north             u_result_ram  MY     first logic channel
 x = 1.08, below it          u_curve_ram   MY     first logic channel
 x = 27.8, south and north   u_est_ram 0, 3  R0   first logic channel
 x = 44.52, south and north  u_est_ram 1, 4  MY   second logic channel
 x = 71.24, south and north  u_est_ram 2, 5  R0   second logic channel
-==========================  ===========  =====  =======================================
+==========================  ============  =====  =======================================
 
 The estimate stacks are two SRAMs high (168 um), so bank 0 (``u_est_ram`` 0 to
 2) is the lower row and bank 1 (3 to 5) the upper one, and each bank is read
 whole at one address. The result and curve stores sit in the north-west under
-the register and report pins, and leave the west edge below y = 94 um free for
-the estimate pins and the ingress. The band of about 50 um above the estimate
-stacks holds the Gram unit, sequencer, selector, register block and formatter.
-place_macro moves each SRAM by at most one M4 track to put its pins on track,
-so the stores at the top of the core start one track lower.
+the register and report pins, and leave the west edge below y = 61 um free for
+the estimate pins and the ingress. With the real tile height, the band above
+the estimate stacks is only 18 um high (the plan had about 50 um), so most of
+the top's logic sits in the two logic channels, the link strip and the band.
 
 Rows stop 1.08 um beside and 0.54 um above and below every macro, which keeps
 the pins of the SRAMs and tiles reachable, and every remaining row piece ends
-in a tap cell.
+in a tap cell. A soft keep-out covers the array and the turn strip. Without
+it, the global placer spread the column's logic over the tile channels and the
+turn strip, and paths inside the Gram unit crossed 500 um. The legalizer may
+still put repeaters and the clock tree's buffers there.
 
 Pins
 ----
@@ -79,17 +85,34 @@ Pins
 ===========================================  ======  =====================================
 ports                                        edge    place
 ===========================================  ======  =====================================
-est_valid, est_data, est_last                west    below the curve store, M4
-est_ready                                    west    top of the estimate group
+est_*                                        west    below the curve store, M4
 rst_n                                        north   north-west corner, M5
-rpt_*, cfg_*, clk_cfg, rst_cfg_n, scan_*     north   over the column's logic channels, M5
-clk                                          north   above the middle of the array, M5
+rpt_*, cfg_*, clk_cfg, rst_cfg_n,            north   over the column's logic channels, M5
+scan_in, scan_out
+clk, scan_en                                 north   above the middle of the array, M5
 ===========================================  ======  =====================================
 
-``est_ready`` and ``rpt_valid`` are gated by the raw ``rst_n``. That path runs
-from port to port and has only 15% of the period left after the 40% and 45%
-budgets, so ``rst_n`` and ``est_ready`` are placed at the two ends of the
-shortest route round the result store.
+``scan_en`` enters next to ``clk`` because it goes to all sixteen tiles, whose
+scan pins face the middle channel.
+
+Scan
+----
+
+The top's flops are swapped for scan flops after the floorplan and stitched
+into 17 chains after a first global placement. Chain ``k`` (0 to 15) starts at
+``scan_in[k]`` on the four ``clk`` flops nearest that pin, runs through tile
+``k``'s two chains, then through a sixteenth of the column's other ``clk``
+flops in a serpentine, and ends on the four ``clk`` flops nearest
+``scan_out[k]``. Both scan ports therefore see only the top's own flops and
+meet their functional budgets. Chain 16 holds the 37 ``clk_cfg`` flops and
+ends on the one nearest ``scan_out[16]`` that is no synchronizer stage. The
+placed top has 277 to 282 of its own flops on each of chains 0 to 15.
+
+Note that the tile's timing view keeps its setup check on ``scan_in`` whatever
+``scan_en`` is, so the hop from the column into a far tile (up to 530 um) is
+timed at the functional clock too. At the clock tree stage it misses by up to
+119 ps at tile 8. Flat timing, where ``scan_en`` is held at 0, does not see
+this path.
 
 Power grid
 ----------
@@ -117,28 +140,43 @@ Clock plan
 ----------
 
 ``clk`` enters on the north edge above the middle of the array, between tiles
-3 and 4. The trunk runs down the channel between them on M7 to the middle
-channel, and from there an H-tree on M6 splits three times along the channel
-(at 154.3, 77.1 and 38.6 um either side), so its eight leaves lie under the
-centres of the eight tile columns. Each leaf drives the clock pins of the two
-tiles that face each other across the middle channel (tile k above and tile
-15 - k below), 8 um apart, so all sixteen pins see the same wire and buffer
-count, about 380 um from the pin. A ninth branch of the same length runs west
-along the middle channel into the control column, where the tree builder
-spreads it over the top's own registers.
+3 and 4, and feeds two trees. The tiles get a hand-built H-tree. The port
+drives the trunk down the channel between tiles 3 and 4 to a root buffer in
+the middle of the middle channel, which splits twice along the channel (at
+133.4 and then 66.7 um either side). Each of the four leaves lies between two
+tile columns and drives the clock pins of the four tiles there (tiles k and
+k + 1 above, 15 - k and 14 - k below), so all sixteen pins see the same wire
+and buffer count. A third split under every column would add a buffer stage
+and put the tile pins past the limit.
 
-================================================  =========
-figure at SS                                      limit
-================================================  =========
-insertion from ``clk`` to any tile clock pin      245 ps
-insertion from ``clk`` to any flop in a tile      595 ps
-skew across the hierarchy                         100 ps
-================================================  =========
+The column's registers get the tree builder's tree from the same port, with
+the clock gates balanced against the free branches. The builder is told the
+tile's own insertion by the tile's view, but the tiles are off its net, so it
+does not rebuild the H-tree. The top's registers must be balanced to the
+tiles' flops, not to their clock pins, because the head and tail registers
+talk straight to tiles 0 and 15. The register tree is therefore about 150 ps
+deeper than the H-tree, which is the tile's own insertion (144 to 199 ps in
+its view). The SRAM clock pins are taken off the net before the tree is built,
+because the builder would put them on a macro tree of their own. Each SRAM
+then gets a BUFx12f beside its clock pin, driven from the net above the
+nearest leaf of the ungated register tree, so it is clocked with the
+registers around it. ``clk_cfg`` clocks only the register port's own side in
+the north-west and gets an ordinary tree.
 
-The top's registers must be balanced to the tiles' flops, not to their clock
-pins, because the head and tail registers talk straight to tiles 0 and 15.
-The column's branch therefore carries extra delay equal to the tile's own
-insertion. The SRAM clock pins are taken off the net before the tree is built
-and hung on the register tree afterwards, so the tree builder does not put
-them on a macro tree of their own. ``clk_cfg`` clocks only the register port's
-own side in the north-west and gets an ordinary tree.
+The last stage of the tile reset pipeline is placed in the middle of the
+middle channel, so that its reset reaches every tile within the tile's 450 ps
+input budget.
+
+The figures below are from the clock tree stage at SS, with wires estimated
+from placement and 5% early and late derates. They rest on the tile's
+abstract views, so they are estimates.
+
+================================================  =========  ===============
+figure at SS                                      limit      placed top
+================================================  =========  ===============
+insertion from ``clk`` to any tile clock pin      245 ps     228.5 to 230.0
+insertion from ``clk`` to any flop in a tile      595 ps     at most 430
+top's register tree (tree builder, no derates)               373 to 397
+spread over tile flops, registers and SRAMs       100 ps     99.8 (rise),
+                                                             102.0 (fall)
+================================================  =========  ===============

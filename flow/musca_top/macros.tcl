@@ -1,4 +1,4 @@
-# musca_top macro placement: the tile array and the SRAM column
+# Tile array, SRAM column, taps
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,16 +42,13 @@ proc snap_to_track {name pin layer_name} {
 }
 
 # sizes from the masters, as in the floorplan
-set tile_master [[ord::get_db] findMaster musca_tile]
-set tile_w [um [$tile_master getWidth]]
-set tile_h [um [$tile_master getHeight]]
+set tile_master_db [[ord::get_db] findMaster $tile_master]
+set tile_w [um [$tile_master_db getWidth]]
+set tile_h [um [$tile_master_db getHeight]]
 set sram_w [um [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set sram_h [um [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
 set curve_h [um [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
-set channel 8.0
-set sram_channel 10.0
-set link_strip 10.0
-set tile_pitch [expr {ceil(($tile_w + $channel) / 0.048 - 1e-6) * 0.048}]
+set tile_pitch [expr {ceil(($tile_w + $tile_channel) / $track_pitch - 1e-6) * $track_pitch}]
 
 # SRAM column
 # place_macro moves an SRAM up by at most one M4 track to put its pins on track, so the stores
@@ -68,7 +65,7 @@ set stack_orient {R0 MY R0}
 
 foreach name [instances_of fakeram_256x128] {
     if {[string match *result* $name]} {
-        place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - 0.048}]] -orientation MY
+        place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - $track_pitch}]] -orientation MY
         continue
     }
     set index [index_of $name]
@@ -77,15 +74,15 @@ foreach name [instances_of fakeram_256x128] {
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $stack_orient [expr {$index % 3}]]
 }
 foreach name [instances_of fakeram_256x64] {
-    place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - 0.048 - $curve_h}]] -orientation MY
+    place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - $track_pitch - $curve_h}]] -orientation MY
 }
 
 # tile array
 # Row A (tiles 0 to 7) runs west to east in R0. Row B is turned by 180 degrees and runs east to
 # west (tile 8 under tile 7), so both rows' clock, reset and scan pins face the middle channel.
 set array_x [expr {$x_stack3 + $sram_w + $link_strip}]
-set row_a_y [expr {$core_y + $tile_h + $channel}]
-foreach name [instances_of musca_tile] {
+set row_a_y [expr {$core_y + $tile_h + $tile_channel}]
+foreach name [instances_of $tile_master] {
     set index [index_of $name]
     if {$index < 8} {
         set x [expr {$array_x + $index * $tile_pitch}]
@@ -99,11 +96,12 @@ foreach name [instances_of musca_tile] {
 }
 
 # Each hop must leave one tile and enter the next on the same M4 track, bit by bit.
-set tiles [lsort -command {apply {{a b} {expr {[index_of $a] - [index_of $b]}}}} [instances_of musca_tile]]
+set tiles [lsort -command {apply {{a b} {expr {[index_of $a] - [index_of $b]}}}} [instances_of $tile_master]]
+set link_width [llength [lmap term [$tile_master_db getMTerms] { expr {[string match {link_in*} [$term getName]] ? 1 : [continue]} }]]
 set misses 0
 foreach from [lrange $tiles 0 end-1] to [lrange $tiles 1 end] {
     if {[index_of $from] == 7} continue
-    for {set bit 0} {$bit < 351} {incr bit} {
+    for {set bit 0} {$bit < $link_width} {incr bit} {
         set out [[[$block findInst $from] findITerm "link_out\[$bit\]"] getBBox]
         set in [[[$block findInst $to] findITerm "link_in\[$bit\]"] getBBox]
         if {[$out yMin] != [$in yMin] || [$out yMax] != [$in yMax]} {
@@ -123,7 +121,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The global placer would spread the top's logic over the channels of the array and the turn
+# strip, far from the SRAMs and ports. A soft keep-out from the array's west edge to the core's
+# east edge keeps it in the column, and still lets the legalizer put repeaters and the tree's
+# buffers in the channels.
+set array_west [tcl::mathfunc::min {*}[lmap name $tiles { [[$block findInst $name] getBBox] xMin }]]
+set keepout [odb::dbBlockage_create $block $array_west [$core yMin] [$core xMax] [$core yMax]]
+$keepout setSoft
+
 # keep-outs and taps
 # Rows stop 1.08 um beside and 0.54 um above and below every macro, clear of its pin access.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.08 -halo_width_y 0.54
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]

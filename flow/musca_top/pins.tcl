@@ -1,4 +1,4 @@
-# musca_top pins: estimate stream west, everything else north
+# Estimate stream on the west edge, every other port on the north edge
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -7,7 +7,6 @@ set die_w [expr {double([$die xMax]) / $dbu}]
 set die_h [expr {double([$die yMax]) / $dbu}]
 
 # edges of the SRAM column and the tile array, from the placed macros
-set sram_top 0.0
 set column_east 0.0
 set west_sram_bottom $die_h
 set array_west $die_w
@@ -19,34 +18,40 @@ foreach inst [$block getInsts] {
     set x0 [expr {double([$box xMin]) / $dbu}]
     set x1 [expr {double([$box xMax]) / $dbu}]
     set y0 [expr {double([$box yMin]) / $dbu}]
-    if {[$master getName] eq "musca_tile"} {
+    if {[$master getName] eq $tile_master} {
         set array_west [expr {min($array_west, $x0)}]
         set array_east [expr {max($array_east, $x1)}]
     } else {
         set column_east [expr {max($column_east, $x1)}]
-        if {$x0 < 2.0} {
+        if {$x0 < 2 * $core_margin} {
             set west_sram_bottom [expr {min($west_sram_bottom, $y0)}]
         }
     }
 }
 
-# Estimate pins sit on the west edge below the result and curve stores, next to the ingress.
-set_io_pin_constraint -region [format "left:%.3f-%.3f" 2.0 [expr {$west_sram_bottom - 6.0}]] \
-    -pin_names [get_ports {est_valid est_data[*] est_last}]
+# estimate stream below the result and curve stores, next to the ingress
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $pin_corner_gap [expr {$west_sram_bottom - $pin_corner_gap}]] \
+    -pin_names [get_ports {est_*}]
 
-# Report stream, register port, the second clock, resets and scan sit on the north edge over the
-# column's logic channels, beside the selector, formatter and register block.
-set north_ports [get_ports {rpt_* cfg_* clk_cfg rst_cfg_n scan_*}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" 18.0 [expr {$column_east + 4.0}]] -pin_names $north_ports
+# report stream, register port, second clock, rst_cfg_n and scan chains over the column's logic channels
+set north_ports [get_ports {rpt_* cfg_* clk_cfg rst_cfg_n scan_in* scan_out*}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $pin_corner_gap [expr {$column_east + 4.0}]] -pin_names $north_ports
 
-# est_ready and rpt_valid are gated by the raw rst_n, a path from port to port with only 15% of
-# the period left, so rst_n takes the north-west corner and est_ready the top of the west group.
-set_io_pin_constraint -region "top:2.0-6.0" -pin_names [get_ports rst_n]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$west_sram_bottom - 6.0}] [expr {$west_sram_bottom - 2.0}]] \
-    -pin_names [get_ports est_ready]
+# rst_n goes to the reset register and the stream handshakes in the west of the column.
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $pin_corner_gap [expr {$pin_corner_gap + 4.0}]] -pin_names [get_ports rst_n]
 
-# clk enters above the middle of the array, at the root of the tree.
-set clk_x [expr {round((($array_west + $array_east) / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $clk_x $die_h] -force_to_die_boundary
+# clk enters above the middle of the array, at the root of the tree
+set clk_x [expr {round((($array_west + $array_east) / 2 - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+place_pin -pin_name clk -layer $pin_layer_north -location [list $clk_x $die_h] -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.288
+# scan_en reaches all sixteen tiles from the same point, beside clk
+set scan_en_x [expr {$clk_x + 20 * $track_pitch}]
+place_pin -pin_name scan_en -layer $pin_layer_north -location [list $scan_en_x $die_h] -force_to_die_boundary
+
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north -corner_avoidance $pin_corner_gap -min_distance $pin_min_distance
+
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        $pin setPlacementStatus FIRM
+    }
+}

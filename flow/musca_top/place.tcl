@@ -1,24 +1,179 @@
-# musca_top placement: global, repair of slew and load, detailed
+# Global placement, scan stitching, port buffers, repair and detailed placement
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
-# Port buffers first, so every port that switches has its own driver or receiver at the edge.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+# first placement, for the chain order
+global_placement -density $place_density -pad_left 1 -pad_right 1
 
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+proc pin_location {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {inst point} {
+    lassign [$inst getLocation] x y
+    expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
 
-repair_design -max_wire_length 200
+# Takes the given number of flops nearest a point out of the pool, nearest first.
+proc take_nearest {pool_name point count} {
+    upvar $pool_name pool
+    set keyed [lsort -integer -index 0 [lmap flop $pool { list [distance $flop $point] $flop }]]
+    set taken {}
+    foreach entry $keyed {
+        if {[llength $taken] == $count} break
+        set flop [lindex $entry 1]
+        if {[string match *_sync.stage* [$flop getName]]} continue
+        lappend taken $flop
+    }
+    set pool [lmap flop $pool { expr {$flop in $taken ? [continue] : $flop} }]
+    return $taken
+}
+
+# Threads a net through the scan inputs of the flops in order and returns the net of the last output.
+proc thread_chain {block index net flops} {
+    foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain${index}_[$flop getName]"]
+            $output connect $net
+        }
+    }
+    return $net
+}
+
+# flops of each clock, by the port that their clock net starts from before the tree
+set clk_flops {}
+set cfg_flops {}
+set cfg_clock [[$block findBTerm clk_cfg] getNet]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master findMTerm SI] eq "NULL"} continue
+    if {[[$inst findITerm CLK] getNet] eq $cfg_clock} {
+        lappend cfg_flops $inst
+    } else {
+        lappend clk_flops $inst
+    }
+}
+
+# Chains 0 to 15: a few clk flops at scan_in[k], tile k's two chains, a share of the column's
+# clk flops, and a few clk flops at scan_out[k], so that both ports meet their func budgets.
+set ports {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    dict set ports $chain in [pin_location [$block findBTerm "scan_in\[$chain\]"]]
+    dict set ports $chain out [pin_location [$block findBTerm "scan_out\[$chain\]"]]
+}
+set heads {}
+set exits {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    dict set heads $chain [take_nearest clk_flops [dict get $ports $chain in] $scan_port_flops]
+    dict set exits $chain [lreverse [take_nearest clk_flops [dict get $ports $chain out] $scan_port_flops]]
+}
+
+# The rest of the column's flops go in one serpentine, cut into sixteen runs from west to east,
+# and the chains take them in the order of their scan_out pins.
+set core [$block getCoreArea]
+set ordered [serpentine $clk_flops [expr {round($scan_band_width * $dbu)}]]
+set share [expr {([llength $ordered] + 15) / 16}]
+set by_port [lsort -integer -index 1 [lmap chain [dict keys $ports] { list $chain [lindex [dict get $ports $chain out] 0] }]]
+set run 0
+foreach entry $by_port {
+    set chain [lindex $entry 0]
+    set members [lrange $ordered [expr {$run * $share}] [expr {($run + 1) * $share - 1}]]
+    set exit_point [[lindex [dict get $exits $chain] 0] getLocation]
+    if {[llength $members] > 1 && [distance [lindex $members 0] $exit_point] < [distance [lindex $members end] $exit_point]} {
+        set members [lreverse $members]
+    }
+    dict set runs $chain $members
+    incr run
+}
+
+for {set chain 0} {$chain < 16} {incr chain} {
+    set tile [$block findInst "u_tile\[$chain\].u_tile"]
+    set tile_in [$tile findITerm "scan_in\[0\]"]
+    set tile_out_net [[$tile findITerm "scan_out\[1\]"] getNet]
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+
+    set in_net [$in_term getNet]
+    $tile_in disconnect
+    $tile_in connect [thread_chain $block $chain $in_net [dict get $heads $chain]]
+
+    $out_term disconnect
+    set top_flops [concat [dict get $runs $chain] [dict get $exits $chain]]
+    set last [thread_chain $block $chain $tile_out_net $top_flops]
+    $out_term connect $last
+    puts "scan: chain $chain holds [expr {[llength [dict get $heads $chain]] + [llength $top_flops]}] top flops and tile $chain"
+}
+
+# Chain 16 holds the clk_cfg flops and ends on the one nearest scan_out[16] that is no synchronizer stage.
+set out_point [pin_location [$block findBTerm "scan_out\[16\]"]]
+set last_flop [take_nearest cfg_flops $out_point 1]
+set in_term [$block findBTerm "scan_in\[16\]"]
+if {[$in_term getNet] eq "NULL"} {
+    $in_term connect [odb::dbNet_create $block "scan_in\[16\]"]
+}
+stitch_chain $block 16 [concat [serpentine $cfg_flops [expr {round($scan_band_width * $dbu)}]] $last_flop]
+puts "scan: chain 16 holds [expr {[llength $cfg_flops] + 1}] clk_cfg flops"
+
+# The last stage of the tile reset pipeline goes to the middle of the middle channel, so that its
+# reset reaches all sixteen tiles within the tiles' 450 ps input budget. The keep-out over the
+# array would otherwise hold it in the column, 530 um from tiles 7 and 8. It stays fixed through
+# the timing-driven placement and is legalized with the rest, together with the inverter that
+# turns the scan flop's QN into the reset.
+set tile_reset [[[$block findInst "u_tile\[0\].u_tile"] findITerm rst_n] getNet]
+set array_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $tile_master ? [$inst getBBox] : [continue]} }]
+set middle_x [expr {([tcl::mathfunc::min {*}[lmap box $array_boxes { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $array_boxes { $box xMax }]]) / 2}]
+set row_a_bottom [tcl::mathfunc::max {*}[lmap box $array_boxes { $box yMin }]]
+set middle_y [expr {$row_a_bottom - round($tile_channel * $dbu / 2)}]
+set reset_cells {}
+set net $tile_reset
+while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    $driver setLocation $middle_x $middle_y
+    $driver setPlacementStatus FIRM
+    lappend reset_cells $driver
+    puts "place: [$driver getName] moved to the middle channel"
+    if {[[$driver getMaster] isSequential]} break
+    set net [[$driver findITerm A] getNet]
+}
+
+# timing-driven placement with the chains in
+global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+write_db $output_dir/3_1_gpl.odb
+write_def $output_dir/3_1_gpl.def
+write_verilog $output_dir/3_1_gpl.v
+check_constraints $output_dir/reports/3_1_check_setup.rpt
+
+foreach cell $reset_cells { $cell setPlacementStatus PLACED }
+
+# buffers at the ports, electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design -max_wire_length $max_wire_length
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+# setup at SS with ideal clocks; the column's logic sits between SRAM stacks, so long wires are common
+repair_timing -setup -setup_margin $setup_margin
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+check_supplies
 
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > [file rootname $::env(FLOW_OUTPUT)]_setup.rpt
+# timing at SS with ideal clocks
+estimate_parasitics -placement
+write_verilog $output_dir/3_place.v
+report_units $output_dir/reports/3_place_units.rpt
+report_stage_timing $output_dir/reports/3_place_timing.rpt

@@ -1,0 +1,77 @@
+# musca_top flow settings, by stage
+
+# design
+set top_module musca_top
+set tile_master musca_tile
+set sram_masters {fakeram_256x128 fakeram_256x64}
+
+# floorplan
+set core_margin 1.08
+set tile_channel 8.0
+set channel_limit 10.0
+set sram_channel 10.0
+set link_strip 10.0
+set turn_strip 10.0
+set north_strip 4.32
+set track_pitch 0.048
+set track_offset 0.012
+set place_site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo {1.08 0.54}
+
+# pins
+set pin_layer_west M4
+set pin_layer_north M5
+set pin_corner_gap 2.0
+set pin_min_distance 0.288
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set grid_width 0.288
+set grid_spacing 0.096
+set grid_pitch 5.4
+set supply_width 0.544
+set supply_spacing 0.096
+set supply_pitch 10.8
+set sram_strap_pitch 2.7
+
+# scan
+set scan_chains 17
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+# chain k takes this many of the top's clk flops at each of its two ports
+set scan_port_flops 4
+set scan_band_width 10.0
+
+# placement
+set place_density 0.75
+set min_routing_layer M2
+set max_routing_layer M7
+set port_buffer BUFx4_ASAP7_75t_R
+set max_wire_length 200
+set setup_margin 10
+
+# timing corners of each stage; every other stage runs at SS alone
+set stage_corners {cts {ss ff}}
+
+# clock tree
+set clock_wire_layer M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set tile_pin_insertion_limit 245
+set insertion_limit 595
+set skew_limit 100
+
+# timing repair after the tree
+set hold_margin 15
+# The platform bars every *xp* cell, the delay cells among them; hold repair gets the RVT ones back.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
