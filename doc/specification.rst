@@ -286,9 +286,17 @@ Wake
   before wake fell were idle.
 
 Timing
-  The broadcast reaches the last tile 16 cycles after the top's head register,
-  and a result from tile 0 reaches the tail register 16 cycles after it leaves
-  tile 0. The bound is 18 cycles, and the top spends none of the spare two.
+  The top has one register on every link bit at the east turnaround, between
+  tile 7 and tile 8 (``u_turn``), with kind and result-valid reset like a
+  tile's. The broadcast therefore reaches the last tile 17 cycles after the
+  head register, and a result from tile 0 reaches the tail register 17 cycles
+  after it leaves tile 0, within the bound of 18. The turn from tile 7's east
+  edge down to tile 8's (row B is rotated, so its ``link_in`` also faces east)
+  runs up to about 180 um for the bits near the top of the tile. Each tile
+  spends about 370 ps from its clock pin to ``link_out`` and takes about 450 ps
+  of setup on ``link_in``, most of it the hold guard, so a bare hop leaves
+  about 85 ps of wire, which an 8 um channel fits and the turn does not. The
+  register splits the turn into two hops of at most about 90 um.
 
 Memories
 --------
@@ -390,8 +398,8 @@ The top is a west control column and a tile array of two rows of eight with
 8 um channels. Row A (north) is in R0 and flows west to east; row B (south)
 is rotated 180 degrees, so it flows east to west and its south-edge pins also
 face the middle channel, where the clock, reset and scan distribution run. The
-link enters tile 0 at the west end of row A, turns at the east end on top
-repeaters, and leaves tile 15 at the west end of row B, next to the head and
+link enters tile 0 at the west end of row A, turns at the east end through
+the turnaround register, and leaves tile 15 at the west end of row B, next to the head and
 tail registers. The control column holds the ingress at the west edge, the
 estimate banks two SRAMs high with their pin edges facing logic channels, the
 Gram unit and sequencer next to the array, and the result store, curve store,
