@@ -4,7 +4,7 @@
 lassign $argv top out sdc
 set sources [lrange $argv 3 end]
 set platform $::env(PLATFORM_DIR)
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 5}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
 set_thread_count $threads
 

@@ -1,6 +1,6 @@
 # Tool commands for the flow. Nothing outside this folder names a tool.
 
-THREADS ?= 5
+THREADS ?= 6
 
 # synthesis
 SYNTH_TOOL := gatesyn
@@ -13,6 +13,13 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # open layout viewer for pictures
 VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Hand-off parasitics come from the open extractor, because the router's own prices clock nets about
+# a third lighter than sign-off does.
+EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# GDS merge of a routed DEF with the kit's cell layouts
+GDS_MERGE = klayout -zz
 
 # simulation
 SIM = poppy sim
