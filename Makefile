@@ -27,8 +27,9 @@ TILE_SYNTH := $(BUILD)/synth/$(TILE)
 TILE_DIR := $(BUILD)/$(TILE)
 TILE_SDC := constraints/$(TILE).sdc
 TILE_FLOW := $(FLOW_LIB) flow/$(TILE)/settings.tcl flow/$(TILE)/setup.tcl $(TILE_SDC)
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all synth-tile floorplan-tile place-tile check-tile equiv-tile early-tile ci-tile picture-tile clean
+.PHONY: all tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile abstract-tile check-tile check-routed-tile equiv-tile early-tile ci-tile picture-tile clean
 all: place-tile
 
 # synthesis
@@ -66,12 +67,74 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_4_scan.odb $(call stamp,$(TILE)_place,$(T
 	cat $(TILE_DIR)/reports/3_place_units.rpt
 	head -4 $(TILE_DIR)/reports/3_place_timing.rpt
 
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb $(call stamp,$(TILE)_cts,$(TILE_FLOW) flow/$(TILE)/cts.tcl)
+	$(call layout_stage,cts,$<,$(basename $@))
+	head -2 $(TILE_DIR)/reports/4_cts_clock.rpt
+	head -4 $(TILE_DIR)/reports/4_cts_timing.rpt
+
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/4_cts.odb $(call stamp,$(TILE)_route,$(TILE_FLOW) flow/$(TILE)/route.tcl)
+	$(call layout_stage,route,$<,$(basename $@))
+	grep -E 'GRT-9010' $(TILE_DIR)/logs/5_route.log || echo "global route: no overflow"
+	grep -E 'DRT-0199' $(TILE_DIR)/logs/5_route.log | tail -1
+	head -4 $(TILE_DIR)/reports/5_1_grt_repaired_timing.rpt
+
+$(TILE_DIR)/5_2_eco.odb: $(TILE_DIR)/5_route.odb $(call stamp,$(TILE)_eco,$(TILE_FLOW) flow/$(TILE)/eco.tcl)
+	$(call layout_stage,eco,$<,$(basename $@))
+	head -4 $(TILE_DIR)/reports/5_2_eco_before_timing.rpt $(TILE_DIR)/reports/5_2_eco_timing.rpt
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_2_eco.odb $(call stamp,$(TILE)_final,$(TILE_FLOW) flow/$(TILE)/final.tcl)
+	$(call layout_stage,final,$<,$(basename $@))
+	head -2 $(TILE_DIR)/reports/6_final_clock.rpt
+	head -4 $(TILE_DIR)/reports/6_final_timing.rpt
+
+# GDS: the routed DEF with the kit's cell layouts merged in
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/lib/merge_gds.py
+	$(GDS_MERGE) -rd def_file=$(TILE_DIR)/6_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TILE_LEFS)" -rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+		-r flow/lib/merge_gds.py > $(TILE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_DIR)/logs/6_gds.log; exit 1; }
+	tail -1 $(TILE_DIR)/logs/6_gds.log
+
+$(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb flow/lib/extract.tcl
+	EXTRACT_DEF=$(TILE_DIR)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT) flow/lib/extract.tcl > $(TILE_DIR)/logs/6_spef.log 2>&1 \
+		|| { tail -20 $(TILE_DIR)/logs/6_spef.log; exit 1; }
+
+$(TILE_DIR)/$(TILE).png: $(TILE_DIR)/6_final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(TILE_DIR)/6_final.def PICTURE_PNG=$@ $(VIEW) flow/lib/picture.tcl > $(TILE_DIR)/logs/6_picture.log 2>&1
+
+# hand-off views, one corner a session, from the SDC without port drivers
+define tile_views
+	$(foreach corner,ss tt ff,FLOW_DIR=flow/$(TILE) FLOW_STAGE=views FLOW_CORNER=$(corner) FLOW_INPUT=$(1) \
+		FLOW_OUTPUT=$(2)/$(TILE)_$(corner) VIEW_DIR=$(2) SDC_FILE=$(TILE_SDC) SDC_NO_PORT_DRIVERS=1 $(3) \
+		$(PNR) flow/lib/stage.tcl > $(TILE_DIR)/logs/views_$(corner).log 2>&1 \
+		|| { tail -20 $(TILE_DIR)/logs/views_$(corner).log; exit 1; };)
+endef
+
+TILE_VIEWS := $(TILE_DIR)/views
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(call stamp,$(TILE)_views,$(TILE_FLOW) flow/$(TILE)/views.tcl)
+	$(call tile_views,$<,$(TILE_VIEWS),VIEW_SPEF=$(TILE_DIR)/6_final.spef)
+	head -4 $(TILE_VIEWS)/reports/$(TILE)_ss_timing.rpt $(TILE_VIEWS)/reports/$(TILE)_ff_timing.rpt
+
+# The top can start from the clock tree's database before the tile is routed; the final views replace these.
+abstract-tile: $(TILE_DIR)/4_cts.odb
+	$(call tile_views,$<,$(TILE_VIEWS))
+
 floorplan-tile: $(TILE_DIR)/2_4_scan.odb
 place-tile: $(TILE_DIR)/3_place.odb
+cts-tile: $(TILE_DIR)/4_cts.odb
+route-tile: $(TILE_DIR)/5_route.odb
+eco-tile: $(TILE_DIR)/5_2_eco.odb
+final-tile: $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.spef $(TILE_DIR)/$(TILE).png
+views-tile: $(TILE_VIEWS)/$(TILE).lef
+tile: final-tile views-tile
 
 # floorplan and scan targets on the placed tile
 check-tile: $(TILE_DIR)/3_place.odb
 	CHECK_DEF=$(TILE_DIR)/3_place.def CHECK_SETTINGS=flow/$(TILE)/settings.tcl $(PNR) flow/checks/check_tile.tcl
+
+# utilization, SLVT share, insertion delay and skew on the routed tile
+check-routed-tile: $(TILE_DIR)/6_final.spef
+	CHECK_DB=$(TILE_DIR)/6_final.odb CHECK_SPEF=$(TILE_DIR)/6_final.spef SDC_FILE=$(TILE_SDC) \
+		$(PNR) flow/checks/check_routed_tile.tcl
 
 # equivalence of the placed netlist with the RTL
 equiv-tile: $(TILE_DIR)/3_place.odb
@@ -90,3 +153,5 @@ picture-tile: $(TILE_DIR)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/$(TILE) $(BUILD)/equiv $(STAMPS)
+
+include tools/top.mk

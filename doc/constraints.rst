@@ -83,6 +83,16 @@ scan_out     0           310         all
 scan_en      0           450         layout (held in func, shift)
 ===========  ==========  ==========  ===========================
 
+Reading the file in the layout flow
+-----------------------------------
+
+Before the clock tree the budgets count from the ideal clock. Once the tree
+is built, the flow sets ``clock_tree_built`` and reads the file again, so that
+every budget counts from the mean arrival at the registers. The reference
+register for that mean is picked from the arrivals that the timer sees when
+the file is read, so the flow reads the file again whenever the parasitics
+change (placement estimate, global routes, hand-off extraction).
+
 Clocks, loads and limits
 ------------------------
 

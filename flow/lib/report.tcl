@@ -10,7 +10,7 @@ proc report_units {file} {
     set total 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} continue
+        if {[$master getType] eq "CORE_WELLTAP" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         set name [$inst getName]
         set unit [expr {[regexp {^([^./]+)[./]} $name -> head] ? $head : "(top)"}]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -33,7 +33,7 @@ proc report_units {file} {
     close $out
 }
 
-# cell area over core area, taps included
+# cell area over core area, taps included, fillers and decaps left out
 proc core_utilization {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -41,6 +41,7 @@ proc core_utilization {} {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     }
     expr {$used / (double([$core dx]) * [$core dy])}
@@ -59,5 +60,40 @@ proc report_stage_timing {file} {
     set out [open $file a]
     puts $out $paths
     puts $out $holds
+    close $out
+}
+
+# rising-edge clock arrival at every register clock pin, midway between early and late
+proc register_arrivals {corner corners} {
+    set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        with_output_to_variable text { report_arrival {*}$scene -digits 3 $pin }
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2}]
+        }
+    }
+    return $arrivals
+}
+
+# insertion delay and skew at each loaded corner, then the timer's own latency and skew reports
+proc report_clock_tree {file corners} {
+    set out [open $file w]
+    foreach corner $corners {
+        set arrivals [register_arrivals $corner $corners]
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $out [format "corner %s registers %d insertion %.1f ps mean %.1f ps skew %.1f ps" \
+            $corner [llength $arrivals] $high $mean [expr {$high - $low}]]
+    }
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        with_output_to_variable latency { report_clock_latency {*}$scene -digits 1 }
+        with_output_to_variable skew { report_clock_skew {*}$scene -digits 1 }
+        puts $out "\ncorner $corner"
+        puts $out $latency
+        puts $out $skew
+    }
     close $out
 }

@@ -1,6 +1,7 @@
 # Runs one stage of a block: settings, design, the stage's script, then its databases.
 # FLOW_DIR, FLOW_STAGE, FLOW_INPUT and FLOW_OUTPUT come from make.
 
+set stage_start [clock seconds]
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -13,5 +14,9 @@ foreach library {report checks scan} {
 
 source $::env(FLOW_DIR)/$::env(FLOW_STAGE).tcl
 
-write_db $output.odb
-write_def $output.def
+# A stage that writes its own databases, or none, sets databases_written.
+if {![info exists databases_written]} {
+    write_db $output.odb
+    write_def $output.def
+}
+puts "stage $::env(FLOW_STAGE): [expr {[clock seconds] - $stage_start}] s"

@@ -51,3 +51,42 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M5
 set utilization_window {0.44 0.62}
+# The routed tile is held to 58% within two points.
+set routed_utilization_window {0.56 0.60}
+
+# timing corners of each stage; every other stage runs at SS alone
+set stage_corners {cts {ss ff} route {ss ff} final {ss ff} eco {ss ff}}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set insertion_limit 350
+set skew_limit 80
+
+# timing repair
+set setup_margin 20
+set hold_margin 15
+# The platform bars every *xp* cell, the delay cells among them; hold repair gets the RVT ones back.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set slvt_limit 0.32
+
+# routing
+# Global routing keeps a quarter of M2 and M3 free for pin access. M4 and M5 carry the long wires, and the
+# 351 link wires enter the tile on M4, where a quarter left the west edge one track short.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10}
+# Each threshold flavour has its own implant, so every flavour needs its own fillers.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ECO on the routed tile
+set eco_hold_margin 8
+set eco_setup_margin 5
+# delay of each delay cell at FF on a short routed net (ps), and the ratio of SS to FF delay
+set eco_delay_cells {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 19 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 33}
+set eco_slow_factor 2.8

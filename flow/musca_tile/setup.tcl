@@ -8,10 +8,24 @@ foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# slow corner
-foreach vt {LVT RVT SLVT} {
-    foreach group {SEQ_%s_SS_nldm_220123.lib INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+# corners: SS alone up to placement, SS and FF from the clock tree on, and one a session for the views
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners [list $::env(FLOW_CORNER)]
+} elseif {[dict exists $stage_corners $::env(FLOW_STAGE)]} {
+    set corners [dict get $stage_corners $::env(FLOW_STAGE)]
+} else {
+    set corners ss
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set process [string toupper $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group [list SEQ_%s_${process}_nldm_220123.lib INVBUF_%s_${process}_nldm_220122.lib.gz SIMPLE_%s_${process}_nldm_211120.lib.gz AO_%s_${process}_nldm_211120.lib.gz OA_%s_${process}_nldm_211120.lib.gz] {
+            read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+        }
     }
 }
 
@@ -23,6 +37,8 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     link_design $top_module
 }
 
+# Databases from the clock tree on hold a built tree, so port budgets count from its mean arrival.
+set ::clock_tree_built [regexp {^[4-9]_} [file tail $::env(FLOW_INPUT)]]
 set sdc_mode layout
 read_sdc $::env(SDC_FILE)
 
