@@ -26,11 +26,15 @@ module musca_collector
   logic [3:0]  subband;
   logic [31:0] sums;
 
+  logic [15:0] lane_take;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      lane_take <= '0;
     end else begin
       result_valid <= link_tail[RES_VALID_BIT];
+      lane_take <= {15'd0, link_tail[RES_VALID_BIT]} << link_tail[RES_OWNER_LO +: 4];
     end
   end
 
@@ -41,7 +45,7 @@ module musca_collector
     sums <= link_tail[RES_SUMS_LO +: 32];
   end
 
-  // staging, one gate per lane
+  // staging, one gate per lane, enabled by the decoded tail register
   logic [511:0] staged;
 
   for (genvar slot = 0; slot < 16; slot++) begin : g_lane
@@ -50,7 +54,7 @@ module musca_collector
 
     musca_clock_gate u_gate (
       .clk(clk),
-      .enable((result_valid & (owner == slot)) | ~rst_n),
+      .enable(lane_take[slot] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(lane_clk)
     );

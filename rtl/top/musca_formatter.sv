@@ -29,9 +29,11 @@ module musca_formatter (
   assign empty = ~rpt_valid;
   assign word_taken = rpt_valid & rpt_ready;
 
+  // The gate stays open while a word is offered, because rpt_ready comes
+  // too late in the cycle for a clock gate's enable.
   musca_clock_gate u_gate (
     .clk(clk),
-    .enable(cqi_valid | report_load | word_taken | ~rst_n),
+    .enable(cqi_valid | report_load | rpt_valid | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );

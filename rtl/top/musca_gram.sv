@@ -34,17 +34,31 @@ module musca_gram (
     tone_word <= load_data;
   end
 
-  // datapath clock
-  logic active;
-  logic valid1;
-  logic valid2;
-  logic valid3;
-  logic valid4;
-  logic busy_clk;
+  // Datapath clock. It runs one cycle past the last busy cycle, so the
+  // gate's enable is a register or start and not the whole valid chain.
+  logic       active;
+  logic       valid1;
+  logic       valid2;
+  logic       valid3;
+  logic       valid4;
+  logic [4:0] term_write;
+  logic       busy;
+  logic       running;
+  logic       busy_clk;
+
+  assign busy = start | active | valid1 | valid2 | valid3 | valid4 | (|term_write) | done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= busy;
+    end
+  end
 
   musca_clock_gate u_busy_gate (
     .clk(clk),
-    .enable(start | active | valid1 | valid2 | valid3 | valid4 | done | ~rst_n),
+    .enable(running | start | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(busy_clk)
   );
@@ -175,8 +189,6 @@ module musca_gram (
   logic signed [26:0] a_im_base;
   logic signed [26:0] b_re_base;
   logic signed [26:0] b_im_base;
-  logic [1:0]         antenna4;
-  logic [2:0]         pair4;
 
   assign a_re_base = (antenna3 == 2'd0) ? 27'sd128 : a_re_sum;
   assign a_im_base = (antenna3 == 2'd0) ? 27'sd128 : a_im_sum;
@@ -188,23 +200,27 @@ module musca_gram (
     a_im_sum <= a_im_base + 27'(a_products[2]) - 27'(a_products[3]);
     b_re_sum <= b_re_base + 27'(b_products[0]) + 27'(b_products[1]);
     b_im_sum <= b_im_base + 27'(b_products[2]) - 27'(b_products[3]);
-    antenna4 <= antenna3;
-    pair4 <= pair3;
   end
 
+  // The term writes are decoded a stage early, so the value gates below
+  // take their enables from registers.
   always_ff @(posedge busy_clk) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
+      term_write <= '0;
       done <= 1'b0;
     end else begin
       valid1 <= active;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
-      done <= valid4 && antenna4 == 2'd3 && pair4 == 3'd4;
+      for (int term = 0; term < 5; term++) begin
+        term_write[term] <= valid3 && antenna3 == 2'd3 && pair3 == 3'(term);
+      end
+      done <= term_write[4];
     end
   end
 
@@ -229,14 +245,11 @@ module musca_gram (
 
   // value registers, one gate per term
   for (genvar term = 0; term < 5; term++) begin : g_term
-    logic term_write;
     logic term_clk;
-
-    assign term_write = valid4 && antenna4 == 2'd3 && pair4 == term;
 
     musca_clock_gate u_gate (
       .clk(clk),
-      .enable(term_write | ~rst_n),
+      .enable(term_write[term] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(term_clk)
     );

@@ -30,18 +30,45 @@ module musca_ingress (
   logic       write_full;
   logic       accept;
   logic       beat_final;
+  logic [1:0] beat_next;
+  logic       ready_next;
 
   assign est_ready = ready;
   assign accept = est_valid & ready;
 
-  // beat slots, one clock gate each
+  always_comb begin
+    if (!accept || discard) begin
+      beat_next = beat[1:0];
+    end else if (est_last || beat_final) begin
+      beat_next = 2'd0;
+    end else begin
+      beat_next = beat[1:0] + 2'd1;
+    end
+  end
+
+  // Beat slots, one clock gate each. est_valid arrives too late for a gate's
+  // enable, so the slot of the next beat is clocked whenever est_ready is
+  // high. It takes est_data in every such cycle, and holds the beat once it
+  // is accepted, because the slot then moves on.
+  logic [3:0] slot_open;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      slot_open <= '0;
+    end else if (!rst_n) begin
+      slot_open <= 4'b0001;
+    end else begin
+      slot_open <= {4{ready_next}} & (4'b0001 << beat_next[1:0]);
+    end
+  end
+
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic        slot_clk;
     logic [95:0] slot_data;
 
     musca_clock_gate u_gate (
       .clk(clk),
-      .enable((accept & (beat[1:0] == slot)) | ~rst_n),
+      .enable(slot_open[slot] | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
@@ -116,6 +143,7 @@ module musca_ingress (
   // rst_n is sampled low. The edge that ends the reset leaves both banks
   // empty, so the port opens there.
   assign fill_next = (accept & ~discard & est_last & beat_final) ^ fill_bank;
+  assign ready_next = ~full_next[fill_next];
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -143,7 +171,7 @@ module musca_ingress (
     end else if (!rst_n) begin
       ready <= 1'b1;
     end else begin
-      ready <= ~full_next[fill_next];
+      ready <= ready_next;
     end
   end
 

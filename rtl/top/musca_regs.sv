@@ -142,9 +142,11 @@ module musca_regs
   assign curve_write = write & access_select[ADDR_CURVE_HI];
   assign curve_data = {access_data, curve_low};
 
+  // The registers are clocked for the whole access, and written only in its
+  // last cycle, so the gate's enable comes straight from a register.
   musca_clock_gate u_gate (
     .clk(clk),
-    .enable(write | ~rst_n),
+    .enable(pending | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(register_clk)
   );
@@ -156,7 +158,7 @@ module musca_regs
       thresholds <= 120'h686058_50484038_30282018_100800F8;
       curve_addr <= '0;
       curve_low <= '0;
-    end else begin
+    end else if (write) begin
       if (access_select[ADDR_NOISE_QPSK]) begin
         noise[15:0] <= access_data[15:0];
       end

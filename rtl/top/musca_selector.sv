@@ -58,19 +58,34 @@ module musca_selector (
   logic        scan_word;
   logic        word_first;
   logic        reread_word;
+  logic        shadow_take;
   logic        pick_valid;
   logic        candidate_valid;
   logic        entry_valid;
   logic        sinr_valid;
   logic        above_valid;
   logic        digest_busy;
+  logic        busy;
+  logic        running;
   logic        select_clk;
+
+  // The clock runs one cycle past the last busy cycle, so the gate's enable
+  // is a register or pass_done, which wakes the selector from idle.
+  assign busy = (state != IDLE) | pass_done | scan_data | reread_data | scan_word | reread_word
+              | pick_valid | candidate_valid | entry_valid | sinr_valid | above_valid
+              | digest_busy | report_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= busy;
+    end
+  end
 
   musca_clock_gate u_gate (
     .clk(clk),
-    .enable((state != IDLE) | pass_done | scan_data | reread_data | scan_word | reread_word
-            | pick_valid | candidate_valid | entry_valid | sinr_valid | above_valid
-            | digest_busy | report_load | ~rst_n),
+    .enable(running | pass_done | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(select_clk)
   );
@@ -192,14 +207,23 @@ module musca_selector (
     end
   end
 
-  // second configuration copy, taken as the report's selection begins
+  // Second configuration copy, taken the cycle after the report's selection
+  // begins. The first copy stays put until the next report's first pass word.
   logic [63:0]  mask;
   logic [119:0] thresholds;
   logic         shadow_clk;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_take <= 1'b0;
+    end else begin
+      shadow_take <= report_begin;
+    end
+  end
+
   musca_clock_gate u_shadow_gate (
     .clk(clk),
-    .enable(report_begin | ~rst_n),
+    .enable(shadow_take | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(shadow_clk)
   );

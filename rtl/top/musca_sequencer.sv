@@ -118,11 +118,22 @@ module musca_sequencer
     end
   end
 
-  // words onto the link
+  // Words onto the link. The pass word's send and shadow flags are decoded
+  // a cycle ahead, so the clock gates below take their enables from registers.
   logic send_pass;
   logic send_tone;
+  logic take_shadow;
 
-  assign send_pass = busy & pass_first & (phase == 6'(PASS_PHASE));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_pass <= 1'b0;
+      take_shadow <= 1'b0;
+    end else begin
+      send_pass <= busy & pass_first & (phase == 6'(PASS_PHASE - 1));
+      take_shadow <= busy & pass_first & (phase == 6'(PASS_PHASE - 1)) & (pass == 2'd0);
+    end
+  end
+
   assign send_tone = gram_done;
 
   // first configuration copy, taken with the first pass word
@@ -131,7 +142,7 @@ module musca_sequencer
 
   musca_clock_gate u_shadow_gate (
     .clk(clk),
-    .enable((send_pass & (pass == 2'd0)) | ~rst_n),
+    .enable(take_shadow | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(shadow_clk)
   );

@@ -131,7 +131,7 @@ module musca_top
   logic [119:0]      thresholds;
   logic [63:0]       report_mask;
   logic [119:0]      report_thresholds;
-  logic [LINK_W-1:0] link [17];
+  logic [LINK_W-1:0] link_head;
 
   musca_sequencer u_sequencer (
     .clk(clk),
@@ -156,18 +156,27 @@ module musca_top
     .thresholds(thresholds),
     .report_mask(report_mask),
     .report_thresholds(report_thresholds),
-    .link_head(link[0])
+    .link_head(link_head)
   );
 
-  // tiles, chained on the link
+  // Tiles, chained on the link, with one register at the east turnaround
+  // between tiles 7 and 8. Row B starts at tile 8.
+  logic [LINK_W-1:0]           link_in [16];
+  logic [LINK_W-1:0]           link_out [16];
   logic [SCAN_CHAINS_TILE-1:0] tile_scan_out [16];
 
   for (genvar tile = 0; tile < 16; tile++) begin : u_tile
+    if (tile == 0) begin : g_head
+      assign link_in[tile] = link_head;
+    end else if (tile != 8) begin : g_hop
+      assign link_in[tile] = link_out[tile - 1];
+    end
+
     musca_tile u_tile (
       .clk(clk),
       .rst_n(tile_rst_n[2]),
-      .link_in(link[tile]),
-      .link_out(link[tile + 1]),
+      .link_in(link_in[tile]),
+      .link_out(link_out[tile]),
       .scan_en(scan_en),
       .scan_in({tile_scan_out[tile][0], scan_in[tile]}),
       .scan_out(tile_scan_out[tile])
@@ -175,6 +184,14 @@ module musca_top
 
     assign scan_out[tile] = tile_scan_out[tile][1];
   end
+
+  musca_link_turn u_turn (
+    .clk(clk),
+    .rst_n(tile_rst_n[2]),
+    .scan_en(scan_en),
+    .link_in(link_out[7]),
+    .link_out(link_in[8])
+  );
 
   assign scan_out[SCAN_CHAINS_TOP-1] = 1'b0;
 
@@ -190,7 +207,7 @@ module musca_top
     .clk(clk),
     .rst_n(run_n),
     .scan_en(scan_en),
-    .link_tail(link[16]),
+    .link_tail(link_out[15]),
     .write_valid(result_write),
     .write_addr(result_write_addr),
     .write_data(result_write_data),
