@@ -155,3 +155,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/$(TILE) $(BUILD)/equiv $(STAMPS)
 
 include tools/top.mk
+include signoff/checks/checks.mk

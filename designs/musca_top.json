@@ -15,6 +15,7 @@
     "rtl/top/musca_formatter.sv",
     "rtl/top/musca_gram.sv",
     "rtl/top/musca_ingress.sv",
+    "rtl/top/musca_link_turn.sv",
     "rtl/top/musca_regs.sv",
     "rtl/top/musca_selector.sv",
     "rtl/top/musca_sequencer.sv",

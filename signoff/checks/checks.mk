@@ -1,0 +1,89 @@
+# Project checks across the hierarchy, beside sign-off. Included by the Makefile after the top's rules.
+
+CHECKS := $(BUILD)/checks
+TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE)
+TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# Sign-off's own export and extraction once it has run on a level, else the flow's.
+CHECK_TILE_NETLIST ?= $(if $(wildcard $(TILE_SIGNOFF)/layout/final.v),$(TILE_SIGNOFF)/layout/final.v,$(TILE_DIR)/6_final.v)
+CHECK_TOP_NETLIST ?= $(if $(wildcard $(TOP_SIGNOFF)/layout/final.v),$(TOP_SIGNOFF)/layout/final.v,$(TOP_DIR)/6_final.v)
+# CHECK_TILE_SPEF and CHECK_TOP_SPEF, where given, serve every corner.
+check_tile_spef = $(or $(CHECK_TILE_SPEF),$(if $(wildcard $(TILE_SIGNOFF)/layout/final.v),$(TILE_SIGNOFF)/parasitics/$(call upper,$(1)).spef,$(TILE_DIR)/6_final.spef))
+check_top_spef = $(or $(CHECK_TOP_SPEF),$(if $(wildcard $(TOP_SIGNOFF)/layout/final.v),$(TOP_SIGNOFF)/parasitics/$(call upper,$(1)).spef,$(TOP_DIR)/6_final.spef))
+CHECK_TILE_DEF ?= $(TILE_DIR)/6_final.def
+CHECK_TOP_DEF ?= $(TOP_DIR)/6_final.def
+CHECK_TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
+CHECK_IR_DIR ?= $(TOP_SIGNOFF)/ir
+SUPPLY_NETS := VDD VSS
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# limits of the specification that sign-off does not hold
+VIEWS_LIMIT_PS := 20
+UTILIZATION_PCT := 58
+UTILIZATION_WINDOW := 3
+SLVT_LIMIT_PCT := 32
+IDLE_LIMIT_PCT := 15
+
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+VIEW_SESSIONS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+session_mode = $(word 1,$(subst _, ,$(1)))
+session_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: own-checks check-flat-timing check-views-vs-flat check-link-tracks check-vt-share check-utilization \
+	check-idle-power check-tile-current FORCE
+
+# One timing session of the top, flat or with the tiles' views. It leaves a slack table and a log
+# that ends in pass or in its faults.
+$(CHECKS)/flat/%.txt: FORCE
+	mkdir -p $(@D) && rm -f $@
+	CHECK_MODE=$(call session_mode,$*) CHECK_CORNER=$(call session_corner,$*) CHECK_SLACKS=$@ \
+		TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(call check_top_spef,$(call session_corner,$*)) \
+		TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(call check_tile_spef,$(call session_corner,$*)) \
+		TOP_SDC=$(TOP_SDC) TOP_SETTINGS=flow/$(TOP)/settings.tcl \
+		$(PNR) signoff/checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 || true
+	test -s $@ || { tail -20 $(@:.txt=.log); exit 1; }
+
+$(CHECKS)/views/%.txt: FORCE
+	mkdir -p $(@D) && rm -f $@
+	CHECK_MODE=$(call session_mode,$*) CHECK_CORNER=$(call session_corner,$*) CHECK_SLACKS=$@ \
+		TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(call check_top_spef,$(call session_corner,$*)) \
+		TILE_LIB=$(TILE_VIEWS)/$(TILE)_$(call session_corner,$*).lib TOP_SDC=$(TOP_SDC) \
+		$(PNR) signoff/checks/views_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session).txt)
+	status=0; for session in $(FLAT_SESSIONS); do \
+		grep -h -E '^(FIGURE|FAIL)' $(CHECKS)/flat/$$session.log; \
+		grep -q '^flat_timing .*: pass$$' $(CHECKS)/flat/$$session.log || status=1; \
+	done; exit $$status
+
+check-views-vs-flat: $(foreach session,$(VIEW_SESSIONS),$(CHECKS)/flat/$(session).txt $(CHECKS)/views/$(session).txt)
+	python3 signoff/checks/views_vs_flat.py $(VIEWS_LIMIT_PS) $(CHECKS)/views_vs_flat.rst \
+		$(CHECKS)/flat $(CHECKS)/views $(VIEW_SESSIONS)
+
+check-link-tracks:
+	python3 signoff/checks/link_tracks.py $(CHECK_TILE_LEF)
+
+check-vt-share:
+	python3 signoff/checks/vt_share.py $(CHECK_TILE_NETLIST) $(TILE) $(SLVT_LIMIT_PCT)
+	python3 signoff/checks/vt_share.py $(CHECK_TOP_NETLIST) $(TOP) $(SLVT_LIMIT_PCT)
+
+# The top's aspect and channels are held by its layout check, run here on the final DEF.
+check-utilization:
+	python3 signoff/checks/utilization.py $(CHECK_TILE_DEF) $(UTILIZATION_PCT) $(UTILIZATION_WINDOW) $(CELL_LEFS)
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SETTINGS=flow/$(TOP)/settings.tcl TILE_LEF=$(CHECK_TILE_LEF) \
+		$(PNR) flow/checks/check_top.tcl
+
+# Activity comes from the RTL workload, mapped onto the routed tile's registers, and power is taken
+# at TT as sign-off takes it.
+check-idle-power:
+	SIM="$(SIM)" PNR="$(PNR)" OUT=$(CHECKS)/power TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		TILE_SPEF=$(call check_tile_spef,tt) TILE_SDC=$(TILE_SDC) CHECK_CORNER=tt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+		signoff/checks/idle_power.sh
+
+check-tile-current:
+	$(foreach net,$(SUPPLY_NETS),python3 signoff/checks/tile_current.py $(CHECK_IR_DIR)/$(net).current.csv \
+		$(CHECK_TOP_DEF) $(CHECK_TILE_LEF) &&) true
+
+own-checks: check-flat-timing check-views-vs-flat check-link-tracks check-vt-share check-utilization \
+	check-idle-power check-tile-current

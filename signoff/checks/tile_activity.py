@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Activity of a tile netlist's registers and inputs, taken from the RTL dump of the workload.
+
+Usage: tile_activity.py SIM.log TILE.vcd SCOPE PERIOD_NS NETLIST.v OUT.txt
+SIM.log holds the bench's FIGURE lines of the load and idle windows. OUT.txt gets one line a
+register or input port: its name, then toggles a clock period and duty under load and in idle.
+A register is found in the dump by its name without the synthesis suffix ($_DFF_P_ and the like).
+Where synthesis flattened an array, so that its bit names differ from the dump's, the register
+gets the mean of that array's bits.
+"""
+
+import re
+import sys
+
+SCALE = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+
+
+def windows(log):
+    figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)", open(log).read(), re.M))
+    try:
+        return [(float(figures[f"{name}_start_ns"]), float(figures[f"{name}_end_ns"])) for name in ("load", "idle")]
+    except KeyError as missing:
+        raise SystemExit(f"FAIL {log}: no FIGURE {missing.args[0]}")
+
+
+class Signal:
+    def __init__(self, name, width):
+        self.names, self.width, self.value = [name], width, 0
+        self.since = [0.0] * width
+        self.toggles = [[0] * width, [0] * width]
+        self.high = [[0.0] * width, [0.0] * width]
+
+
+def main():
+    if len(sys.argv) != 7:
+        raise SystemExit(__doc__)
+    spans = windows(sys.argv[1])
+    scope_path, period = sys.argv[3].split("."), float(sys.argv[4])
+    signals = {}
+    scope = []
+    unit = 1.0
+    now = 0.0
+
+    def settle(signal, bits, old, time):
+        for index, (start, end) in enumerate(spans):
+            for bit in bits:
+                if (old >> bit) & 1:
+                    overlap = min(end, time) - max(start, signal.since[bit])
+                    if overlap > 0:
+                        signal.high[index][bit] += overlap
+                if start <= time < end:
+                    signal.toggles[index][bit] += 1
+        for bit in bits:
+            signal.since[bit] = time
+
+    with open(sys.argv[2]) as dump:
+        for line in dump:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$timescale":
+                text = line if "$end" in line else line + next(dump)
+                number, name = re.search(r"(\d+)\s*(\w+)", text.replace("$timescale", "")).groups()
+                unit = int(number) * SCALE[name]
+            elif words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and scope[:len(scope_path)] == scope_path:
+                width, code, name = int(words[2]), words[3], words[4]
+                path = ".".join(scope[len(scope_path):] + [name])
+                if code in signals:
+                    signals[code].names.append(path)
+                else:
+                    signals[code] = Signal(path, width)
+            elif words[0] == "$enddefinitions":
+                break
+        if not signals:
+            raise SystemExit(f"FAIL {sys.argv[2]}: nothing under {sys.argv[3]}")
+
+        # Bits are followed only inside the windows. Each window is closed on every bit when the
+        # dump passes its end, so that changes between the windows count for neither.
+        inside = False
+        closed = [False, False]
+        to_zero = str.maketrans("xzXZ", "0000")
+        for line in dump:
+            head = line[0]
+            if head == "#":
+                now = int(line[1:]) * unit
+                for index, (start, end) in enumerate(spans):
+                    if now >= end and not closed[index]:
+                        for signal in signals.values():
+                            settle(signal, range(signal.width), signal.value, end)
+                        closed[index] = True
+                if all(closed):
+                    break
+                inside = any(start <= now < end for start, end in spans)
+                continue
+            if head == "b":
+                bits, code = line[1:].split()
+            elif head in "01xzXZ":
+                bits, code = head, line[1:].strip()
+            else:
+                continue
+            signal = signals.get(code)
+            if signal is None:
+                continue
+            value = int(bits.translate(to_zero), 2)
+            changed = value ^ signal.value
+            if changed and inside:
+                positions = []
+                while changed:
+                    low = changed & -changed
+                    positions.append(low.bit_length() - 1)
+                    changed ^= low
+                settle(signal, positions, signal.value, now)
+            signal.value = value
+        if not all(closed):
+            raise SystemExit(f"FAIL {sys.argv[2]}: the dump ends before the idle window does")
+
+    bits = {}
+    for signal in signals.values():
+        for bit in range(signal.width):
+            fields = []
+            for index, (start, end) in enumerate(spans):
+                fields += [signal.toggles[index][bit] * period / (end - start), signal.high[index][bit] / (end - start)]
+            for name in signal.names:
+                bits[name if signal.width == 1 else f"{name}[{bit}]"] = fields
+
+    netlist = open(sys.argv[5]).read()
+    registers = re.findall(r"^\s*\w+\s+\\(\S+?\$_\S+)\s", netlist, re.M)
+    ports = []
+    for width, name in re.findall(r"^\s*input\s+(?:\[(\d+):0\]\s+)?(\w+);", netlist, re.M):
+        ports += [name] if not width else [f"{name}[{bit}]" for bit in range(int(width) + 1)]
+    exact = mean = 0
+    missing = []
+    with open(sys.argv[6], "w") as out:
+        for name in ports + registers:
+            rtl = name.split("$_")[0]
+            if rtl in bits:
+                fields = bits[rtl]
+                exact += 1
+            else:
+                array = re.sub(r"\[\d+\]$", "", rtl) + "["
+                group = [value for key, value in bits.items() if key.startswith(array)]
+                if not group or array == rtl + "[":
+                    missing.append(name)
+                    continue
+                fields = [sum(column) / len(group) for column in zip(*group)]
+                mean += 1
+            out.write(name + " " + " ".join(f"{value:.6g}" for value in fields) + "\n")
+    print(f"tile_activity: {len(registers)} registers and {len(ports)} input bits; {exact} found by name, "
+          f"{mean} by the mean of their array, {len(missing)} not found")
+    for name in missing[:10]:
+        print("FAIL not in the dump:", name)
+    if missing or not registers:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except OSError as error:
+        raise SystemExit(f"FAIL {error.filename}: {error.strerror}")
