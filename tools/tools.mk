@@ -23,6 +23,7 @@ GDS_MERGE = klayout -zz
 
 # simulation
 SIM = poppy sim
+SIM_DUMP = -vcd
 
 # equivalence
 EQUIV_TOOL := eqcheck
@@ -31,4 +32,4 @@ EQUIV = $(EQUIV_TOOL)
 # log lines that stop a stage: a constraint that matches nothing
 UNMATCHED_CONSTRAINT := STA-(0366|0367|0368|0369|0370|0371|0372|0373|0374|0375|0376|0377|0378|0379)|not found\.
 
-export THREADS
+export THREADS SIM SIM_DUMP
