@@ -156,3 +156,32 @@ clean:
 
 include tools/top.mk
 include signoff/checks/checks.mk
+
+# simulations of the project's own
+.PHONY: reset-xcheck scan-shift-tile scan-shift-top ci signoff
+reset-xcheck:
+	BUILD=$(BUILD)/reset_xcheck tests/reset_xcheck/run.sh
+
+scan-shift-tile: $(TILE_DIR)/6_final.odb
+	BUILD=$(BUILD)/scan_shift/$(TILE) tests/scan_shift/run.sh $(TILE_DIR)/6_final.v $(TILE) 2
+
+scan-shift-top: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
+	BUILD=$(BUILD)/scan_shift/$(TOP) tests/scan_shift/run.sh "$(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v" $(TOP) 17
+
+# Checks of every change: sign-off's function checks on the RTL at both
+# levels, the tile's flow through placement with its layout rules and
+# equivalence, and the early constraint checks of both levels, the top's on
+# its synthesized netlist.
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(TOP)
+	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_$(TILE)
+	$(MAKE) ci-tile reset-xcheck
+	$(MAKE) views-tile synth-top
+	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(TOP).early
+
+# Every level rebuilt from the sources and signed off, tile first, then the
+# project's own checks.
+signoff: tile top
+	signoff run signoff/$(TILE).toml
+	signoff run signoff/$(TOP).toml
+	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck
