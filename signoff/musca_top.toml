@@ -37,6 +37,6 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
