@@ -342,7 +342,7 @@ Curve store
   Written over the register port as two 32-bit halves: the low half is staged
   in ``CURVE_LO`` and the word is written with the high half. The selector
   reads it 17 times a report. A curve write that meets a selector read phase
-  waits until the phase ends (at most about 40 cycles) and never waits longer.
+  waits until the phase ends (at most 17 cycles) and never waits longer.
 
 Configuration shadows
 ---------------------

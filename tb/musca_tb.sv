@@ -146,7 +146,22 @@ module musca_tb;
     end
   end
 
-  // report stream ready: 0 always, 1 held, 2 random, 3 stop after word 1 of report cut_report
+  // Bank releases, seen as est_ready rising. While full banks wait, passes
+  // run back to back, so releases come exactly one report period apart.
+  longint release_cycle [0:15];
+  int     releases = 0;
+  logic   est_ready_q = 1'b0;
+
+  always @(posedge clk) begin
+    est_ready_q <= est_ready;
+    if (rst_n && est_ready && !est_ready_q && releases < 16) begin
+      release_cycle[releases] <= cycle;
+      releases <= releases + 1;
+    end
+  end
+
+  // report stream ready: 0 always, 1 held, 2 random, 3 stop after word 1 of
+  // report cut_report, 4 driven by the run itself
   int ready_mode = 0;
   int cut_report = -1;
 
@@ -155,7 +170,8 @@ module musca_tb;
       0: rpt_ready <= 1'b1;
       1: rpt_ready <= 1'b0;
       2: rpt_ready <= $urandom_range(99) < 75;
-      default: if (rpt_valid && rpt_ready && done == cut_report && word == 1) rpt_ready <= 1'b0;
+      3: if (rpt_valid && rpt_ready && done == cut_report && word == 1) rpt_ready <= 1'b0;
+      default: ;
     endcase
   end
 
@@ -164,10 +180,6 @@ module musca_tb;
   int latency_min = 1000;
   int latency_max = 0;
   int last_latency = 0;
-
-  // curve writes made outside the window before a report's first word
-  bit in_window = 1'b0;
-  int curve_latency_max = 0;
 
   task automatic cfg_start(input logic we, input logic [3:0] addr, input logic [31:0] data);
     while (cfg_busy) @(posedge clk_cfg);
@@ -184,12 +196,8 @@ module musca_tb;
     @(negedge clk_cfg);
     cfg_req <= 1'b0;
     last_latency = latency;
-    if (!(cfg_we && cfg_addr == 4'hE)) begin
-      if (latency < latency_min) latency_min = latency;
-      if (latency > latency_max) latency_max = latency;
-    end else if (!in_window && latency > curve_latency_max) begin
-      curve_latency_max = latency;
-    end
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
     do @(posedge clk_cfg); while (cfg_ack === 1'b1);
     cfg_busy = 1'b0;
   endtask
@@ -254,12 +262,13 @@ module musca_tb;
     end
   endtask
 
-  // config lines at one point; curve words are written only when curves is set
+  // config lines at one point; curve words are written only when curves is
+  // set, and writes timed into a curve read phase are left to their run
   task automatic apply_point(input int point, input bit curves, input bit others);
     for (int i = 0; i < plan[3]; i++) begin
       logic [3:0] addr;
       addr = config_lines[i][35:32];
-      if (config_lines[i][43:36] != point[7:0]) continue;
+      if (config_lines[i][43:36] != point[7:0] || config_lines[i][45]) continue;
       if ((addr >= 4'hC) ? !curves : !others) continue;
       if (config_lines[i][44]) begin
         bit cut;
@@ -306,6 +315,7 @@ module musca_tb;
 
   // after each report: STATUS, then the writes of the next point
   int point_from = 1;
+  bit status_each = 1'b1;
 
   initial begin
     int seen;
@@ -315,7 +325,7 @@ module musca_tb;
       @(posedge clk);
       if (done > seen) begin
         seen = done;
-        if (rst_n) status_check();
+        if (rst_n && status_each) status_check();
         if (seen >= point_from) apply_point(seen, 1'b1, 1'b1);
       end
     end
@@ -390,6 +400,13 @@ module musca_tb;
     $display("report starts at cycles %0d %0d %0d %0d", start_cycle[0], start_cycle[1], start_cycle[2], start_cycle[3]);
     if (start_cycle[2] - start_cycle[1] != start_cycle[3] - start_cycle[2])
       $display("note: report intervals differ, %0d and %0d cycles", start_cycle[2] - start_cycle[1], start_cycle[3] - start_cycle[2]);
+
+    // the first rise ends reset, the later ones release the banks of reports 0 to 2
+    if (releases < 4) $error("est_ready rose %0d times, expected a bank release after each of reports 0 to 2", releases);
+    for (int k = 2; k < releases; k++)
+      if (release_cycle[k] - release_cycle[k - 1] != report_period)
+        $error("banks released %0d cycles apart, expected %0d", release_cycle[k] - release_cycle[k - 1], report_period);
+    $display("banks released at cycles %0d %0d %0d", release_cycle[1], release_cycle[2], release_cycle[3]);
     $display("FIGURE load_start_ns %0.1f", start_time[1]);
     $display("FIGURE load_end_ns %0.1f", start_time[2]);
     wait_cycles(1000);
@@ -487,63 +504,151 @@ module musca_tb;
     finish_run();
   endtask
 
-  // rst_cfg_n alone: a write cut at point 1, then curve writes back to back
-  // through the window before each report's first word, until one of them
-  // waits for the selector's curve read phase and is cut
+  // Report words are taken one at a time by the run, up to the given count
+  // of the report now offered, so that its last word can be held.
+  task automatic take_words(input int count);
+    while (word < count) begin
+      @(negedge clk);
+      rpt_ready = rpt_valid && word < count;
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rpt_ready = 1'b0;
+  endtask
+
+  // A curve write raised on a clk_cfg falling edge. With take_last set, the
+  // held last word of a report is taken at the next clk edge, so the next
+  // report's curve reads start behind the write, which the clk side samples
+  // two clk_cfg edges later at the earliest. With cut set, rst_cfg_n is
+  // sampled low at the third clk_cfg edge, 10 to 11 clk cycles after the
+  // word was taken. Returns the latency in clk_cfg cycles, 0 if cut, and
+  // the clk cycles from the word's edge to the cut.
+  task automatic phase_write(input logic [31:0] data, input bit take_last, input bit cut,
+                             output int latency, output int cut_after);
+    longint taken;
+    while (cfg_busy) @(posedge clk_cfg);
+    cfg_busy = 1'b1;
+    while (cfg_ack === 1'b1) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    cfg_we <= 1'b1;
+    cfg_addr <= 4'hE;
+    cfg_wdata <= data;
+    cfg_req <= 1'b1;
+    taken = cycle;
+    if (take_last) begin
+      if (!(rpt_valid && rpt_last)) $error("no last report word is held when the curve write is raised");
+      @(negedge clk);
+      rpt_ready = 1'b1;
+      @(posedge clk);
+      taken = cycle;
+      @(negedge clk);
+      rpt_ready = 1'b0;
+    end
+
+    latency = 0;
+    cut_after = 0;
+    do begin
+      @(posedge clk_cfg);
+      latency++;
+      if (cut && latency == 2) begin
+        if (cfg_ack === 1'b1) begin
+          $error("the curve write was acknowledged before the cut");
+          break;
+        end
+        @(negedge clk_cfg);
+        rst_cfg_n <= 1'b0;
+        cfg_req <= 1'b0;
+        @(posedge clk_cfg);
+        cut_after = cycle - taken;
+        latency = 0;
+        @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n <= 1'b1;
+        cfg_busy = 1'b0;
+        return;
+      end
+      if (latency > 2000) begin
+        $error("curve write got no acknowledge");
+        break;
+      end
+    end while (cfg_ack !== 1'b1);
+    cfg_finish(latency);
+  endtask
+
+  // lines of a point that are not timed into a read phase, and the data of the one that is
+  task automatic point_lines(input int point, output logic [31:0] phase_data);
+    phase_data = 'x;
+    for (int i = 0; i < plan[3]; i++) begin
+      if (config_lines[i][43:36] != point[7:0]) continue;
+      if (config_lines[i][45]) phase_data = config_lines[i][31:0];
+      else cfg_write(config_lines[i][35:32], config_lines[i][31:0]);
+    end
+  endtask
+
+  // rst_cfg_n alone. The report stream is held so that report 1's selection
+  // waits behind report 0's last word, and the edge that takes that word
+  // starts report 1's curve reads. A curve write timed there waits. The same
+  // is done again for report 2, and this time the waiting write is cut and
+  // the register is read in the first clk_cfg cycle after the reset.
   task automatic run_rst_cfg();
     logic [31:0] data;
-    bit cut;
-    longint predicted;
-    longint issued;
-    int waits;
-    int writes;
+    logic [31:0] phase_data;
     logic [7:0] address;
+    longint offered;
+    int reference;
+    int latency;
+    int cut_after;
+    point_from = 1 << 20;
+    status_each = 1'b0;
     power_up();
     read_id();
     apply_point(0, 1'b0, 1'b1);
-    source_run = 1'b1;
     apply_point(0, 1'b1, 1'b0);
-    if (curve_latency_max == 0) $error("no curve write was made before the reports");
-    $display("curve writes before the first report took at most %0d clk_cfg cycles", curve_latency_max);
+    ready_mode = 4;
+    @(negedge clk);
+    rpt_ready = 1'b0;
+    source_run = 1'b1;
 
-    // curve words 192 and up are never read, so they can be written at any time
-    cut = 1'b0;
-    waits = 0;
-    writes = 0;
-    for (int k = 1; k < plan[2] && !cut; k++) begin
-      wait_reports(k);
-      predicted = start_cycle[k - 1] + report_period;
-      // the writes are about 50 cycles apart, so each window starts 12 cycles
-      // later than the one before to sweep their phase against the read phase
-      while (cycle < predicted - 600 + 12 * (k - 1)) @(posedge clk);
-      address = 8'd192;
-      cfg_write(4'hC, {24'h0, address});
-      cfg_write(4'hD, 32'h0);
-      in_window = 1'b1;
-      while (cycle < predicted + 200 && done == k && !cut) begin
-        issued = cycle;
-        cfg_cut(4'hE, 32'h0, curve_latency_max + 1, 4'hC, cut, data);
-        address++;
-        writes++;
-        if (cut) begin
-          $display("curve write at cycle %0d (%0d before report %0d) waited past %0d clk_cfg cycles and was cut; CURVE_ADDR reads %0d",
-                   issued, predicted - issued, k, curve_latency_max + 1, data);
-          if (data !== {24'h0, address}) $error("curve write cut while waiting did not take effect: CURVE_ADDR %08h, expected %02h", data, address);
-          if (last_latency < latency_min) $error("the read after the cut took %0d clk_cfg cycles, less than any access before", last_latency);
-        end else if (last_latency > curve_latency_max) begin
-          waits++;
-          $display("curve write at cycle %0d (%0d before report %0d) waited, %0d clk_cfg cycles", issued, predicted - issued, k, last_latency);
-        end
-      end
-      in_window = 1'b0;
-      $display("window before report %0d: curve writes up to word %0d", k, address);
-    end
-    if (!cut) $error("no curve write met a selector read phase: %0d writes in the windows, %0d waited briefly", writes, waits);
+    // a register write cut before its acknowledge has taken effect
+    while (!rpt_valid) @(posedge clk);
+    offered = cycle;
+    apply_point(1, 1'b0, 1'b1);
+    take_words(4);
 
-    // the port still works and every later access gets its own acknowledge
-    cfg_write(4'hE, 32'h0);
-    address++;
-    cfg_check(4'hC, 32'hFF, {24'h0, address});
+    // the same curve write with no read phase pending, to an unused word
+    while (cycle < offered + report_period + 3000) @(posedge clk);
+    cfg_write(4'hC, 32'd200);
+    phase_write(32'h0, 1'b0, 1'b0, reference, cut_after);
+    $display("curve write outside a read phase: %0d clk_cfg cycles", reference);
+
+    // report 1's read phase: the write waits, at most 17 clk cycles
+    point_lines(2, phase_data);
+    phase_write(phase_data, 1'b1, 1'b0, latency, cut_after);
+    $display("curve write in report 1's read phase: %0d clk_cfg cycles", latency);
+    if (latency <= reference) $error("curve write in a read phase did not wait (%0d clk_cfg cycles, %0d without)", latency, reference);
+    if (latency > reference + 5) $error("curve write waited %0d clk_cfg cycles more than without a read phase", latency - reference);
+    while (done < 1) @(posedge clk);
+    status_check();
+
+    // report 2's read phase: the write is cut while it waits
+    while (!(rpt_valid && word == 0)) @(posedge clk);
+    offered = cycle;
+    take_words(4);
+    while (cycle < offered + report_period + 3000) @(posedge clk);
+    point_lines(3, phase_data);
+    cfg_check(4'hC, 32'hFF, config_lines[plan[3] - 3][31:0]);
+    address = config_lines[plan[3] - 3][7:0] + 8'd1;
+    phase_write(phase_data, 1'b1, 1'b1, latency, cut_after);
+    if (cut_after < 1 || cut_after > 17) $error("the cut came %0d clk cycles after the read phase began", cut_after);
+    cfg_access(1'b0, 4'hC, 32'h0, data);
+    $display("rst_cfg_n cut a waiting curve write %0d clk cycles into the read phase; CURVE_ADDR reads %0d after %0d clk_cfg cycles",
+             cut_after, data, last_latency);
+    if (data !== {24'h0, address}) $error("curve write cut while waiting did not take effect: CURVE_ADDR %08h, expected %02h", data, address);
+    if (last_latency < latency_min) $error("the read after the cut took %0d clk_cfg cycles, less than any access before", last_latency);
+
+    // reports 2 and 3 show both curve words
+    status_each = 1'b1;
+    ready_mode = 0;
     finish_run();
   endtask
 

@@ -15,7 +15,8 @@ again rather than the data. The run folders hold:
 A write at point 0 is made before traffic. A write at point p is made once
 expected report p - 1 has left, while report p is running, so its registers
 apply from report p + 1 and a curve word from report p on. Flag bit 0 asks
-the testbench to cut the write with rst_cfg_n.
+the testbench to cut the write with rst_cfg_n, and flag bit 1 to time it into
+the curve read phase of report p - 1.
 
 Usage: python3 tests/cases/gen_cases.py (from the project root)
 """
@@ -41,8 +42,10 @@ ADDR = {
     "CURVE_ADDR": 0xC, "CURVE_LO": 0xD, "CURVE_HI": 0xE,
 }
 CUT = 1
+PHASE = 2
 CURVE_WORDS = 192
 LONE_LASTS = 260
+TIE_MASK = 0xFFFFFFFF_FFFFF0F0  # hypotheses 0 to 3 and 8 to 11 off, so 4 wins every tie
 
 
 def read_lanes():
@@ -76,6 +79,21 @@ def corner_channel():
     return [model.pack_beat([sample] * 4) for _ in range(4 * model.TONES)]
 
 
+def zero_channel():
+    """No signal: every hypothesis has rate 0, so the lowest enabled one wins."""
+    return [0] * (4 * model.TONES)
+
+
+def noise_shows_late(beats, old, new):
+    """True when tone 0 of pass 0, evaluated with the previous report's noise
+    scales, would change the result of position 3 in subband 0."""
+    words = model.tone_words(beats)
+    hyp = model.hyp_of(0, 3)
+    tones = [model.tone_mi(model.channel_gram(words[t]), hyp, new) for t in range(16)]
+    late = [model.tone_mi(model.channel_gram(words[0]), hyp, old)] + tones[1:]
+    return [sum(mi[m] for mi in tones) >> 2 for m in range(3)] != [sum(mi[m] for mi in late) >> 2 for m in range(3)]
+
+
 def channel(seed, kind="multipath", snr_db=30.0):
     return model.random_channel(seed, snr_db=snr_db, kind=kind)
 
@@ -88,6 +106,27 @@ def curve_writes(curves, first, count, point):
         writes.append((0, point, ADDR["CURVE_LO"], curves[address] & 0xFFFFFFFF))
         writes.append((0, point, ADDR["CURVE_HI"], curves[address] >> 32))
     return writes
+
+
+def phase_curve_write(writes, channels, point, flags):
+    """Rewrites the curve word that subband 0 of report `point` reads, so that
+    its CQI changes, as a curve write timed into a selector read phase."""
+    reset = model.reset_registers(LANES)
+    registers, curves = apply(writes, reset, [0] * 256, set(range(point + 1)))
+    registers, _ = apply(writes, reset, [0] * 256, set(range(point)))
+    cfg = model.config_from_registers(registers)
+    before = model.report(channels[point], cfg, curves, point, lanes=LANES)
+    m = before["modulation"]
+    value = model.result_fields(before["results"][before["winner"]][0])[m]
+    address = 64 * m + (min(511, value >> model.CURVE_SHIFT[m]) >> 3)
+    entry = 0x80 if before["subband_cqi"][0] > 0 else 0x7F
+    word = int.from_bytes(bytes([entry] * 8), "little")
+    changed = list(curves)
+    changed[address] = word
+    after = model.report(channels[point], cfg, changed, point, lanes=LANES)
+    assert after["words"] != before["words"], (point, address)
+    return [(0, point, ADDR["CURVE_ADDR"], address), (0, point, ADDR["CURVE_LO"], word & 0xFFFFFFFF),
+            (flags, point, ADDR["CURVE_HI"], word >> 32)]
 
 
 def noise_writes(noise, point):
@@ -184,7 +223,8 @@ def main():
     writes = noise_writes(model.noise_scales(4), 0) + curve_writes(curves, 0, CURVE_WORDS, 0)
     runs.append(simple_run("held", [channel(21 + k, ("multipath", "los", "flat")[k % 3], 25) for k in range(5)], writes))
 
-    # configuration during reports
+    # configuration during reports; the last report has no signal, so every
+    # rate ties and the mask alone picks the winner
     thr_b = [6 * k - 20 for k in range(1, 16)]
     shifted = [0] * 256
     for address in range(CURVE_WORDS):
@@ -197,9 +237,13 @@ def main():
     writes += noise_writes(model.noise_scales(2), 1) + thr_writes(thr_b, 1)
     writes += mask_writes(0x0000FFFF_FFFFFFFF, 1)
     writes += curve_writes(shifted, 128, 64, 1)
-    writes += mask_writes(0, 2)
-    runs.append(simple_run("config", [channel(31), channel(32, "los"), channel(33, "flat", 20), channel(34)], writes))
+    writes += mask_writes(0, 2) + noise_writes(model.noise_scales(20), 2)
+    writes += mask_writes(TIE_MASK, 3)
+    channels = [channel(31), channel(32, "los"), channel(33, "flat", 20), channel(34), zero_channel()]
+    runs.append(simple_run("config", channels, writes))
     assert runs[-1].winners[3] is None and runs[-1].winners[2] is not None
+    assert runs[-1].winners[4] == 4, runs[-1].winners
+    assert noise_shows_late(channels[3], model.noise_scales(2), model.noise_scales(20))
 
     # rst_n alone: mid-report on both streams and during a register read, then
     # again in the middle of a report on the report stream
@@ -221,11 +265,16 @@ def main():
     run.extra = [reset_beat, 0x0180, reset_beat + 524, 1, pause_beat, 1]
     runs.append(run)
 
-    # rst_cfg_n alone: a write cut at point 1, and waiting curve writes
+    # rst_cfg_n alone: a register write cut at point 1, a curve write that waits
+    # in report 1's curve read phase (point 2), and one that is cut while it
+    # waits in report 2's (point 3)
     writes = noise_writes(base_noise, 0) + curve_writes(curves, 0, CURVE_WORDS, 0)
     writes += [(CUT, 1, ADDR["NOISE_64QAM"], 0x0733)]
     kinds = ("multipath", "los", "multipath", "flat")
-    run = simple_run("rst_cfg", [channel(51 + k, kinds[k % 4]) for k in range(5)], writes)
+    channels = [channel(51 + k, kinds[k]) for k in range(4)]
+    for point, flags in ((2, PHASE), (3, PHASE | CUT)):
+        writes += phase_curve_write(writes, channels, point, flags)
+    run = simple_run("rst_cfg", channels, writes)
     run.extra = [0x0733]
     runs.append(run)
 
@@ -241,7 +290,8 @@ def main():
     run.extra = [pause_beat, 0x0421]
     runs.append(run)
 
-    # misframed reports between good ones
+    # misframed reports between good ones, and an overlong one once the drop
+    # count has saturated
     run = Run("framing")
     run.writes = noise_writes(base_noise, 0) + curve_writes(curves, 0, CURVE_WORDS, 0)
     registers, _ = apply(run.writes, reset, curves, {0})
@@ -254,6 +304,7 @@ def main():
     lone_end = long_end
     for _ in range(LONE_LASTS):
         lone_end = run.send(short[:1]) + 1
+    run.send(long + long[:76])
     run.send(after)
     run.add_report(after, registers, curves, 1, 255)
     run.extra = [short_end, long_end, lone_end]
