@@ -27,7 +27,7 @@ whole hierarchy.
      - Every clock gate is open while its domain is in reset. The link's kind
        and result-valid bits are reset. ``rst_n`` is held for the reset
        pipeline depth plus two cycles (six cycles).
-     - four-state reset simulation; ``test=rst_mid``
+     - four-state reset simulation; ``test=rst_clk``
    * - R2
      - A pass word changes the tile's hypothesis while tone 255 of the previous
        pass is still in the Gram unit and lanes, so subband 15 is computed and
@@ -67,7 +67,7 @@ whole hierarchy.
      - ``cfg_ack`` and ``cfg_rdata`` come only from ``clk_cfg`` registers.
        The ``clk`` side's read data register has no reset. The interface
        description states what each reset alone does.
-     - ``test=rst_mid``, ``test=rst_cfg``, ``test=first_access``
+     - ``test=rst_clk``, ``test=rst_cfg``, ``test=first_cycle``
    * - R7
      - The link hop's hold guard counted only tile-to-tile mismatch and OCV,
        and missed the port register's offset from its tile's mean and the
@@ -96,7 +96,7 @@ whole hierarchy.
      - minor
      - ``est_last`` marks beat 1,023. Any other count drops the report,
        counts it and realigns.
-     - ``test=rst_mid``, ``test=misframed``
+     - ``test=rst_clk``, ``test=framing``
    * - R11
      - With ``rst_n`` registered at the port, ``est_ready`` and ``rpt_valid``
        are still high at the first edge at which the registered reset acts.
@@ -146,7 +146,7 @@ whole hierarchy.
        not reset by ``rst_n``. The acknowledge clears only when the
        synchronized request is low. No access starts during reset, and only an
        access not yet performed runs after it.
-     - ``test=rst_mid`` (read in flight), acknowledge-count assertion
+     - ``test=rst_clk`` (read in flight), acknowledge-count assertion
    * - C2
      - After ``rst_cfg_n`` alone, a curve write still waiting for the
        selector completes and its acknowledge answers the user's next access.
@@ -171,7 +171,7 @@ whole hierarchy.
      - A bank is full only when beat 1,023 carries ``est_last``. Otherwise
        all beats through the next ``est_last`` are discarded, the bank reused
        and one drop counted.
-     - ``test=misframed``
+     - ``test=framing``
    * - C5
      - The sixteen results of a subband arrive in slot order (for example
        2 to 15, then 0 and 1), so a collector with one staging word writes
