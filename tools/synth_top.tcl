@@ -33,6 +33,10 @@ read_rtl -top $top -blackbox musca_tile {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis alone sees 100 ps more setup uncertainty on clk than the SDC's 27 ps. Left to itself it builds
+# every path to about 0 ps of its own layout estimate, which leaves nothing for placement, the tree and repair.
+set_clock_uncertainty -setup 127 [get_clocks clk]
+
 source $platform/setRC.tcl
 
 file mkdir $out/stages
