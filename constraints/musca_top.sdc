@@ -107,6 +107,20 @@ set_input_delay {*}$on_cfg -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$on_cfg -max $budget [get_ports {scan_out[16]}]
 set_output_delay {*}$on_cfg -min 0 [get_ports {scan_out[16]}]
 
+# scan hops into the tiles
+# In func, scan_en is 0 and a tile's scan_in reaches only the SI pins of its scan flops, so nothing
+# launched into a tile's scan_in is ever captured at speed (transition test launches on capture).
+# The tile's view keeps its setup check on scan_in whatever scan_en is, so that check is cut here.
+# The proof on the tile's netlist is flow/checks/scan_in_proof.py. Shift still times these hops.
+set tile_scan_inputs [get_pins {u_tile*/scan_in[*]}]
+if {$sdc_mode eq "func"} {
+    set_false_path -to $tile_scan_inputs
+} elseif {$sdc_mode eq "layout"} {
+    # The layout mode times func clocks with scan_en free, so it cuts only the setup check of these
+    # hops, which shift times at 10 ns, and keeps their hold check for repair.
+    set_false_path -setup -to $tile_scan_inputs
+}
+
 # crossings between clk and clk_cfg
 # The two clocks are asynchronous. Every crossing ends on a two-stage synchronizer or is a word
 # held stable while its request or acknowledge is up, so its path is bounded to one clk period

@@ -4,11 +4,11 @@ Floorplan of musca_top
 The top is a tile array of two rows of eight ``musca_tile`` macros, with a
 control column on its west side that holds the eight SRAMs and the top's own
 logic. The link enters tile 0 at the west end of the north row (row A), runs
-east through tiles 0 to 7, turns down at the east end into tile 8, runs west
-through row B and leaves tile 15 beside the column again, so the head and tail
-registers sit next to each other. The scripts in ``flow/musca_top`` take every
-size from the LEF views, so a new tile outline moves the numbers but not the
-plan. The figures below are for the tile at five lanes, 58.698 x 86.94 um.
+east through tiles 0 to 7, turns down at the east end through the turnaround
+register ``u_turn`` into tile 8, runs west through row B and leaves tile 15
+beside the column again, so the head and tail registers sit next to each
+other. The scripts in ``flow/musca_top`` take every size from the LEF views, so
+a new tile outline moves the numbers but not the plan. The figures below are for the tile at five lanes, 58.698 x 86.94 um.
 
 Sizes
 -----
@@ -32,21 +32,38 @@ tile array                   525.738 x 181.88 8 x 58.698 + 7 x 8.022, 2 x 86.94 
 SRAM column                  86.88            4 x 16.72 + 2 x 10 (two logic channels)
 link strip                   10.0             head and tail registers, west of tiles 0 and 15
 control column               96.88            SRAM column and link strip
-turn strip                   10.04            351 link wires turning down on M3 and M5
+turn strip                   12.044           ``u_turn`` and the 351 link wires turning down
 north strip                  4.32             port buffers and the clock root
-core                         632.664 x 186.3  rounded to the site (0.054) and row (0.27)
-die                          634.824 x 188.46 core plus 1.08 on each side
+core                         634.662 x 186.3  rounded to the site (0.054) and row (0.27)
+die                          636.822 x 188.46 core plus 1.08 on each side
 ===========================  ===============  ==========================================
 
-The die is 3.37:1. Its height is fixed by the two tile rows and the middle
+The die is 3.38:1. Its height is fixed by the two tile rows and the middle
 channel. At 3:1 the die would be 565 um wide, which leaves about 40 um west of
 the array, and the eight SRAMs need 86.88 um there even when stacked two high
 (each is 84 um tall, so a third one does not fit in the 186 um core). We
 therefore keep the narrowest column that holds the SRAMs with their pin
-channels and accept 3.37:1 rather than add area. The turn strip is the
-narrowest that carries the 351 turning wires on two vertical layers (176 x
-0.048 um on M5 and 175 x 0.036 um on M3, 8.4 um at most) and still gets rows
-and taps for a few repeaters.
+channels and accept 3.38:1 rather than add area. The 351 turning wires need
+8.4 um on two vertical layers (176 x 0.048 um on M5 and 175 x 0.036 um on
+M3). At 10 um, the global router ran one or two tracks over its adjusted
+capacity just above the turnaround register, where all 351 wires from tile 7
+come down to their flops, so the turn strip is 12 um wide.
+
+The turnaround register
+-----------------------
+
+Row B is rotated, so bit ``i`` of tile 7's ``link_out`` and bit ``i`` of tile
+8's ``link_in`` both face east, the first at height ``y0 + o`` in row A and the
+second at ``y1 - o`` in row B, where ``o`` is the pin's offset in the tile. The
+midpoint of the two is the middle channel for every bit. The placement script
+therefore packs the 351 flops of ``u_turn``, each with the inverter behind its
+``QN``, into the turn strip around the height of the middle channel, six to a
+row. The bits whose pins lie furthest from the channel get the rows nearest
+it, so the longest turn (about 180 um, from the top of tile 7 to the bottom of
+tile 8) is cut into two halves of about 90 um. The cells stay fixed through
+global placement and are then legalized with the rest. The cells take 60 rows
+(16 um) around the channel, and on the routed top the longest pin-to-pin
+distance is 90.0 um from tile 7 and 90.3 um to tile 8.
 
 The SRAM column
 ---------------
@@ -64,12 +81,15 @@ x = 44.52, south and north  u_est_ram 1, 4  MY   second logic channel
 x = 71.24, south and north  u_est_ram 2, 5  R0   second logic channel
 ==========================  ============  =====  =======================================
 
-The estimate stacks are two SRAMs high (168 um), so bank 0 (``u_est_ram`` 0 to
-2) is the lower row and bank 1 (3 to 5) the upper one, and each bank is read
-whole at one address. The result and curve stores sit in the north-west under
+The estimate stacks are two SRAMs high (168.5 um), so bank 0 (``u_est_ram`` 0
+to 2) is the lower row and bank 1 (3 to 5) the upper one, and each bank is read
+whole at one address. The two SRAMs of a stack stand about 0.53 um apart,
+because when they abutted, the router could not reach the pin next to their
+shared edge without an M4 spacing fault against the other SRAM. The result and
+curve stores, one above the other with the same gap, sit in the north-west under
 the register and report pins, and leave the west edge below y = 61 um free for
 the estimate pins and the ingress. With the real tile height, the band above
-the estimate stacks is only 18 um high (the plan had about 50 um), so most of
+the estimate stacks is only 17.7 um high (the plan had about 50 um), so most of
 the top's logic sits in the two logic channels, the link strip and the band.
 
 Rows stop 1.08 um beside and 0.54 um above and below every macro, which keeps
@@ -104,15 +124,22 @@ into 17 chains after a first global placement. Chain ``k`` (0 to 15) starts at
 ``k``'s two chains, then through a sixteenth of the column's other ``clk``
 flops in a serpentine, and ends on the four ``clk`` flops nearest
 ``scan_out[k]``. Both scan ports therefore see only the top's own flops and
-meet their functional budgets. Chain 16 holds the 37 ``clk_cfg`` flops and
-ends on the one nearest ``scan_out[16]`` that is no synchronizer stage. The
-placed top has 277 to 282 of its own flops on each of chains 0 to 15.
+meet their functional budgets. The 351 flops of ``u_turn`` are split between
+chains 7 and 8, right after their tiles, whose scan pins lie beside the turn
+strip. Chain 16 holds the 37 ``clk_cfg`` flops and ends on the one nearest
+``scan_out[16]`` that is no synchronizer stage. The placed top has 272 to 284
+of its own flops on chains 0 to 15, and 459 and 460 on chains 7 and 8.
 
-Note that the tile's timing view keeps its setup check on ``scan_in`` whatever
-``scan_en`` is, so the hop from the column into a far tile (up to 530 um) is
-timed at the functional clock too. At the clock tree stage it misses by up to
-119 ps at tile 8. Flat timing, where ``scan_en`` is held at 0, does not see
-this path.
+The tile's timing view keeps its setup check on ``scan_in`` whatever
+``scan_en`` is, so without an exception the hop from the column into a far
+tile (up to 530 um) would be timed at the functional clock and miss by about
+120 ps. In ``func`` that path is never captured: ``scan_en`` is 0, and inside
+the tile ``scan_in`` reaches only the SI pins of scan flops, whose SE pins
+follow ``scan_en``. The top's SDC therefore cuts the paths into the tiles'
+``scan_in`` pins in ``func``, and ``flow/checks/scan_in_proof.py`` proves the
+two conditions on the tile's final netlist (``make scan-in-proof``). ``shift``
+keeps the setup and hold checks of these hops, and the layout mode keeps
+their hold check, so that hold repair still covers them.
 
 Power grid
 ----------
@@ -140,28 +167,40 @@ Clock plan
 ----------
 
 ``clk`` enters on the north edge above the middle of the array, between tiles
-3 and 4, and feeds two trees. The tiles get a hand-built H-tree. The port
-drives the trunk down the channel between tiles 3 and 4 to a root buffer in
-the middle of the middle channel, which splits twice along the channel (at
-133.4 and then 66.7 um either side). Each of the four leaves lies between two
-tile columns and drives the clock pins of the four tiles there (tiles k and
-k + 1 above, 15 - k and 14 - k below), so all sixteen pins see the same wire
-and buffer count. A third split under every column would add a buffer stage
-and put the tile pins past the limit.
+3 and 4, and feeds two trees. The tiles get a hand-built H-tree. A buffer under
+the port drives the trunk down the channel between tiles 3 and 4 to a root
+buffer in the middle of the middle channel, which splits twice along the
+channel (at 133.4 and then 66.7 um either side). Each of the four leaves lies
+between two tile columns and drives the clock pins of the four tiles there
+(tiles k and k + 1 above, 15 - k and 14 - k below), so all sixteen pins see
+the same wire and buffer count. A third split under every column would add a
+buffer stage and put the tile pins past the limit.
 
-The column's registers get the tree builder's tree from the same port, with
-the clock gates balanced against the free branches. The builder is told the
-tile's own insertion by the tile's view, but the tiles are off its net, so it
-does not rebuild the H-tree. The top's registers must be balanced to the
-tiles' flops, not to their clock pins, because the head and tail registers
-talk straight to tiles 0 and 15. The register tree is therefore about 150 ps
-deeper than the H-tree, which is the tile's own insertion (144 to 199 ps in
-its view). The SRAM clock pins are taken off the net before the tree is built,
-because the builder would put them on a macro tree of their own. Each SRAM
-then gets a BUFx12f beside its clock pin, driven from the net above the
-nearest leaf of the ungated register tree, so it is clocked with the
-registers around it. ``clk_cfg`` clocks only the register port's own side in
-the north-west and gets an ordinary tree.
+The column's registers and ``u_turn`` get the tree builder's tree from the same
+port, with the clock gates balanced against the free branches. The tiles are
+off its net, so it does not rebuild the H-tree. The top's registers must be
+balanced to the tiles' flops, not to their clock pins, because the head and
+tail registers and ``u_turn`` talk straight to tiles. The builder's tree for
+about 4,900 registers is 13 levels deep and arrives at about 450 ps, while a
+tile's flops sit about 170 ps behind its clock pin. The buffer under the port
+is therefore a weak one (BUFx4f), which puts the tile pins at about 230 ps by
+the flow's estimate, so that the tiles' flops arrive closer to the registers.
+Without it, the first tree had its tile pins at 211 ps, and flat timing
+measured 103.7 ps between the earliest tile flop and the latest register. The
+builder's own root buffer is moved under the port once the tree is built,
+because the builder places it wherever its sinks pull it, up to 100 um away,
+and the port's wire to it slowed the tiles' trunk by up to 25 ps.
+
+The SRAM clock pins are taken off the net before the tree is built, because
+the builder would put them on a macro tree of their own. Each SRAM then gets a
+BUFx12f beside the nearest leaf buffer of the ungated register tree, driven
+from the same net. An SRAM up to 55 um from its leaf still got its clock 50 to
+80 ps after the registers, because its buffer drives that wire into a 25 fF
+pin, so the script measures each SRAM's arrival against the registers' mean
+and moves its buffer up the tree one level at a time (at most three) while it
+is more than 15 ps late. A level is worth about 40 ps, so the SRAMs end 35 ps
+before to 19 ps after the registers' mean. ``clk_cfg`` clocks only the
+register port's own side in the north-west and gets an ordinary tree.
 
 The last stage of the tile reset pipeline is placed in the middle of the
 middle channel, so that its reset reaches every tile within the tile's 450 ps
@@ -169,14 +208,27 @@ input budget.
 
 The figures below are from the clock tree stage at SS, with wires estimated
 from placement and 5% early and late derates. They rest on the tile's
-abstract views, so they are estimates.
+abstract views, so they are estimates. The flow's own spread takes the tile's
+internal insertion from its Liberty view (135 to 184 ps), which is wider than
+the tile's real tree (163 to 176 ps behind the pin in flat timing), so flat
+timing is the figure that counts.
 
 ================================================  =========  ===============
-figure at SS                                      limit      placed top
+figure at SS, clock tree stage                    limit      placed top
 ================================================  =========  ===============
-insertion from ``clk`` to any tile clock pin      245 ps     228.5 to 230.0
-insertion from ``clk`` to any flop in a tile      595 ps     at most 430
-top's register tree (tree builder, no derates)               373 to 397
-spread over tile flops, registers and SRAMs       100 ps     99.8 (rise),
-                                                             102.0 (fall)
+insertion from ``clk`` to any tile clock pin      245 ps     228.9 to 230.4
+top's registers, late                                        441.3 to 469.7
+SRAM clock pins, late                                        417.2 to 470.6
+spread, late arrivals, tile insertion by Liberty  100 ps     104.5
+================================================  =========  ===============
+
+Flat timing of the routed top, with both levels extracted by sign-off, is the
+measurement:
+
+================================================  =========  ===============
+figure at SS, flat timing                         limit      routed top
+================================================  =========  ===============
+insertion from ``clk`` to any tile clock pin      245 ps     181.7
+insertion from ``clk`` to any flop in a tile      595 ps     354.2
+spread over tile flops and the top's registers    100 ps     73.6
 ================================================  =========  ===============

@@ -43,7 +43,7 @@ tile clock pins                                245 ps     210.5 to 212.1  228.9 
 top registers, late                                       up to 479       441.3 to 469.7
 SRAM clock pins, late                                     up to 501.9     417.2 to 470.6
 spread, Liberty tile insertion, late only      100 ps     134.0           104.5
-spread, flat timing                            100 ps     103.7           78.9 (routed)
+spread, flat timing                            100 ps     103.7           73.6 (routed)
 =============================================  =========  ==============  ==============
 
 Flat timing on the routed top, with sign-off's extraction of both levels,
@@ -51,16 +51,16 @@ gives at SS:
 
 .. code-block:: text
 
-   FIGURE flat_func_ss_tile_flop_insertion_ps 354.1 (40512 tile flops)
-   FIGURE flat_func_ss_clock_skew_ps 78.9 (45395 flops, 335.8 ps at
-   u_tile[9].u_tile/g_lane[2].u_lane.form_noise[7]$_DFF_P_/CLK to 414.7 ps at
-   u_gram.g_term[1].g_diagonal.a_value[17]$_DFF_P_/CLK)
-   FIGURE flat_func_ss_tile_pin_insertion_ps 181.5
+   FIGURE flat_func_ss_tile_flop_insertion_ps 354.2 (40512 tile flops)
+   FIGURE flat_func_ss_clock_skew_ps 73.6 (45395 flops, 337.5 ps at
+   u_tile[9].u_tile/g_lane[2].u_lane.form_noise[7]$_DFF_P_/CLK to 411.1 ps at
+   u_gram.g_term[1].b_values[13]$_DFF_P_/CLK)
+   FIGURE flat_func_ss_tile_pin_insertion_ps 181.7
 
-The extracted clock nets are lighter than the flow's estimate (181.5 against
+The extracted clock nets are lighter than the flow's estimate (181.7 against
 about 230 ps at the tile pins), so the insertion limits have more room than
 the flow reports. The top's registers still arrive 40 to 60 ps after the
 tiles' flops, because the estimate keeps the tile pins below 245 ps. Hold
 repair therefore adds delay cells on the hops from tile 7 into ``u_turn`` and
-from tile 15 into the tail register, where flat hold at FF is 38.5 and 53.0
+from tile 15 into the tail register, where flat hold at FF is 44.3 and 54.0
 ps.

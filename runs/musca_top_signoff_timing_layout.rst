@@ -1,62 +1,69 @@
-musca_top: first routed top through sign-off timing and layout
-==============================================================
+musca_top: routed top through sign-off timing and layout
+========================================================
 
-This is the first top to reach a routed database and GDS on the real tile and
-the RTL with the turnaround register. Sign-off was run with ``--only
-timing,layout`` on ``build/musca_top/6_final.def`` and ``6_final.gds``.
+These are the first tops to reach a routed database and GDS on the real tile
+and the RTL with the turnaround register. Sign-off ran with ``--only
+timing,layout`` on ``build/musca_top/6_final.def`` and ``6_final.gds``, three
+times.
+
+Three changes made the first of these runs possible. Synthesis now works
+against 127 ps of setup uncertainty on ``clk`` instead of 27 ps, so placement
+and the tree start with margin. The hops from the column into the tiles'
+``scan_in`` pins are cut in ``func`` only. The SDC gives the reason, and the
+tile's netlist is proved to read ``scan_in`` only through SI pins of scan flops
+whose SE follows ``scan_en``. That removed the 120 ps setup miss at tile 8,
+while ``shift`` still times those hops (8.5 ns of setup slack and 377 ps of
+hold slack at SS on the clock tree database). The clock tree and routing
+changes are in their own records.
+
+In the first run every timing and layout check passed, but power and IR drop
+stopped on the configuration (``power.workload is plusargs, or one of the
+bench's runs``), which was mended outside this flow before the second run.
+
+The second run came from a rerun of the flow after small script clean-ups,
+and failed on slew:
 
 .. code-block:: text
 
-   PASS  placement    4 of 4 items passed
-   PASS  grid         7 of 7 items passed
-   ERROR power        0 of 1 items passed
-           error run: power.workload is plusargs, or one of the bench's runs: test=workload,seed=1, ...
-   ERROR ir           0 of 1 items passed
-   PASS  macros       15 of 15 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  sdc          21 of 21 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_turn.result[42]$_DFF_P_/D 0.2126 ns
+           (at most 0.2), hold21079/Y 0.2119 ns (at most 0.2)
 
-Every timing and layout check that ran passed. Power and IR drop did not run,
-because the sign-off configuration names the workload as ``test=workload``
-while the testbench lists its runs with a seed (``test=workload,seed=1``). That
-is a fault of the configuration, not of the layout, and it leaves the IR drop
-of the top unmeasured.
+Hold repair had put a delay cell on the hop from tile 7 into ``u_turn``, and
+that weak cell drove the rest of the 90 um hop. The flow's own limit report
+listed 17 such pins on 9 nets. The ECO stage now puts a BUFx4f after the
+driver of every net with a slew miss, then legalizes and routes only the new
+cells' nets. Our first attempt, a general ``repair_design`` in the ECO stage,
+buffered 718 long wires and took the estimated setup WNS from +23.5 to -58.1
+ps, so it was dropped. The third run passed every check.
 
-Three changes made this run possible. Synthesis now works against 127 ps of
-setup uncertainty on ``clk`` instead of 27 ps, so that placement and the tree
-start with margin. The hops from the column into the tiles' ``scan_in`` pins are
-cut in ``func`` only (the SDC gives the reason, and the tile's netlist is
-proved to read ``scan_in`` only through SI pins of scan flops), which removed
-the 120 ps setup miss at tile 8. The clock tree and routing changes are in
-their own records.
+=========================================  ==========  ==========  ==========  ==========
+figure                                     limit       first run   second run  third run
+=========================================  ==========  ==========  ==========  ==========
+setup WNS, func, SS                        0           +27.7 ps    +38.1 ps    +38.1 ps
+setup WNS, func, TT / FF                   0           +168 / +229 +173 / +233 +173 / +233
+hold WNS, func, FF                         0           +13.9 ps    +13.3 ps    +13.3 ps
+setup WNS, shift, SS                       0           +4,553 ps   +4,549 ps   +4,549 ps
+hold WNS, shift, FF                        0           +13.9 ps    +13.3 ps    +13.3 ps
+slew misses                                0           0           2           0
+router violations                          0           0           0           0
+power, workload                                        not run     57.6 mW     57.6 mW
+static IR drop, VDD / VSS                  1.2%        not run     pass        0.76 / 0.80%
+=========================================  ==========  ==========  ==========  ==========
 
-===========================================  ==========  ===================
-figure                                       limit       routed top
-===========================================  ==========  ===================
-setup WNS, func, SS                          0           +27.7 ps
-setup WNS, func, TT / FF                     0           +168.0 / +229.0 ps
-hold WNS, func, FF                           0           +13.9 ps
-setup WNS, shift, SS                         0           +4,553 ps
-hold WNS, shift, FF                          0           +13.9 ps
-router violations                            0           0
-die                                                      636.822 x 188.46 um
-cell area (no fill, taps or macros)                      3,953 um2
-wire length (signal nets)                                405,410 um
-===========================================  ==========  ===================
+.. code-block:: text
 
-The worst setup path at SS is inside the channel Gram unit
-(``u_gram.b_parts[3][4]`` to ``u_gram.b_products[3][23]``), and the worst
-link hop (tile 3 to tile 4, ``link_in[300]``) has 36.7 ps. The worst hold
-paths at FF (13.9 ps) run from the sequencer's threshold shadow into the
-selector, at the flow's hold margin of 15 ps.
+   SIGNOFF PARTIAL musca_top (not signed off): 14 passed; not applicable: antenna; ...
+   figures: die_area_um2=1.2002e+05 core_area_um2=1.1824e+05 cell_area_um2=3898.5
+   wire_length_um=4.0442e+05 power_mw=57.589 period_ns=0.9042 setup_slack_ns=0.038112
+   hold_slack_ns=0.01329 timed_endpoints=33197 exceptions=9 excepted_endpoints=462
 
-Not run here: drc, lvs and levels, which the lead runs in the full sign-off,
-and flat timing across the hierarchy, which is in ``runs/`` only as an
-estimate until the project's flat check runs on this database.
+The worst setup path at SS is inside the channel Gram unit, and the worst
+hold paths at FF (13.3 ps) sit at the flow's hold margin of 15 ps. The power
+and IR drop figures rest on the SRAMs' 3 mW each and the tile's Liberty, so
+they are estimates.
+
+Not run here: drc, lvs, levels and the testbench groups, which belong to the
+full sign-off. The fakeram macros have no layout in the platform, so the GDS
+holds only their outlines on the boundary layer, and sign-off takes them as
+black boxes.

@@ -121,6 +121,48 @@ foreach from [dict keys $tiles] {
 if {$misses > 5} { fault "link: [expr {$misses - 5}] more bits off track" }
 puts "link: 14 hops of $link_width bits checked, $misses off track"
 
+# The turnaround register splits the turn from tile 7 to tile 8, so that no hop is much longer than
+# half of it (about 90 um pin to pin, through buffers and inverters).
+set turn_hop_limit 95.0
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc tile_pin_along {net direction} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::tile_master} { return $iterm }
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {$direction eq "back" && [$iterm isOutputSignal]} { set next [[$inst findITerm A] getNet] }
+            if {$direction eq "forward" && [$iterm isInputSignal]} {
+                foreach out [$inst getITerms] { if {[$out isOutputSignal]} { set next [$out getNet] } }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+set turn_flops 0
+set longest_hop 0.0
+foreach inst [$block getInsts] {
+    if {![string match u_turn.* [$inst getName]] || ![[$inst getMaster] isSequential] || [$inst findITerm D] eq "NULL"} continue
+    set from [tile_pin_along [[$inst findITerm D] getNet] back]
+    set to [tile_pin_along [[$inst findITerm QN] getNet] forward]
+    if {$from eq "" || $to eq ""} continue
+    incr turn_flops
+    lassign [pin_centre [$inst findITerm D]] x y
+    foreach end [list $from $to] {
+        lassign [pin_centre $end] end_x end_y
+        set hop [um [expr {abs($end_x - $x) + abs($end_y - $y)}]]
+        set longest_hop [expr {max($longest_hop, $hop)}]
+        if {$hop > $turn_hop_limit} { fault [format "turn: [$inst getName] is %.1f um from [[$end getInst] getName]/[[$end getMTerm] getName]" $hop] }
+    }
+}
+if {$turn_flops < 300} { fault "turn: only $turn_flops turnaround flops found between tiles 7 and 8" }
+puts [format "turn: %d flops between tiles 7 and 8, longest hop %.1f um" $turn_flops $longest_hop]
+
 # pins: estimate stream west, every other signal north
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -58,12 +58,26 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 
-# tile trunk
-# The port drives the trunk down the channel between tiles 3 and 4 to the root in the middle of
-# the middle channel, which drives both halves of the H-tree.
+# The builder puts its root buffer wherever its sinks pull it, up to 100 um from the port, and the
+# port's wire to it then slows the tiles' trunk by up to 25 ps. The root buffer goes under the port,
+# so that the port drives the same short load in every run.
 lassign [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] pin_box
+foreach iterm [$clock_net getITerms] {
+    set root [$iterm getInst]
+    set width [[$root getMaster] getWidth]
+    $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width - round($track_pitch * $dbu)}] \
+        [expr {[$pin_box yMin] - round($north_strip * $dbu)}]
+    puts "cts: [$root getName] moved under the clock port"
+}
+
+# tile trunk
+# A buffer under the port drives the trunk down the channel between tiles 3 and 4 to the root in
+# the middle of the middle channel, which drives both halves of the H-tree. The buffer under the
+# port is a weak one on purpose: its delay brings the tiles' flops closer to the register tree's
+# arrival (see the clock plan in the floorplan).
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set trunk [clock_buffer clock_tile_root $clock_trunk_buffer $root_x $channel_y $clock_net]
+set trunk_top [clock_buffer clock_tile_trunk $clock_trunk_top_buffer $root_x [expr {[$pin_box yMin] - round($north_strip * $dbu)}] $clock_net]
+set trunk [clock_buffer clock_tile_root $clock_trunk_buffer $root_x $channel_y $trunk_top]
 
 # H-tree along the middle channel: two, then four buffers, each leaf between two tile columns.
 # A third split under every column would put the tile pins past 245 ps.
@@ -88,9 +102,9 @@ for {set column 0} {$column < 8} {incr column} {
     }
 }
 
-# SRAMs hang on the ungated register tree. Each gets a strong buffer of its own beside its pin,
-# driven from the net above the nearest leaf, so that it is clocked with the registers around it
-# and its 25 fF clock pin does not slow that leaf. Gated leaves are passed over, because the SRAMs'
+# SRAMs hang on the ungated register tree. Each gets a strong buffer of its own beside the nearest
+# leaf buffer, driven from the same net, so that it is clocked with the registers around it and
+# its 25 fF clock pin does not slow that leaf. Gated leaves are passed over, because the SRAMs'
 # own clock is never gated.
 proc ungated_leaves {root} {
     set leaves {}
@@ -134,10 +148,49 @@ foreach pin $sram_pins {
     }
     set parent [[$best_driver findITerm A] getNet]
     set name clock_[regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _]
-    $pin connect [clock_buffer $name $clock_trunk_buffer [$box xMin] [$box yMin] $parent]
+    lassign [$best_driver getLocation] x y
+    $pin connect [clock_buffer $name $clock_trunk_buffer $x $y $parent]
     puts "cts: [[$pin getInst] getName] beside [$best_driver getName], [expr {$best_distance / 1000.0}] um away"
 }
 global_connect
+
+# An SRAM far from its leaf still gets its clock well after the registers, because its buffer
+# drives up to 55 um of wire into a 25 fF pin. Such an SRAM buffer moves up the tree a level at a
+# time, at most three, until it is clocked within sram_clock_late of the registers' mean.
+proc register_clock_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set master [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] getName]
+        if {$master eq $::tile_master || $master in $::sram_masters || [string match ICG* $master]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+proc sram_clock_arrival {pin} {
+    get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise
+}
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set register_mean [register_clock_mean]
+    set moved 0
+    foreach pin $sram_pins {
+        set late [expr {[sram_clock_arrival $pin] - $register_mean}]
+        if {$late <= $sram_clock_late} continue
+        set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+        set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} continue
+        $input disconnect
+        $input connect [$upper getNet]
+        incr moved
+        puts [format "cts: round %d, [[$pin getInst] getName] clocked %.1f ps after the registers' mean, moved up one level" $round $late]
+    }
+    if {!$moved} break
+}
+estimate_parasitics -placement
+set register_mean [register_clock_mean]
+foreach pin $sram_pins {
+    puts [format "cts: [[$pin getInst] getName] clocked %+.1f ps from the registers' mean of %.1f ps" [expr {[sram_clock_arrival $pin] - $register_mean}] $register_mean]
+}
 
 # Timing repair must not resize or move the hand-built buffers, which the balance above depends on.
 set_dont_touch [get_cells clock_*]
@@ -183,8 +236,25 @@ foreach inst [$block getInsts] {
     puts $out [format "%-24s %7.1f ps at its clock pin" $name $arrival]
 }
 puts $out [format "tile clock pins %.1f to %.1f ps, limit %s ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tile_pin_insertion_limit]
+set register_late {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] getName]
+    if {$master eq $tile_master || [string match ICG* $master]} continue
+    dict lappend register_late [expr {$master in $sram_masters ? "SRAMs" : "registers"}] [get_property $pin arrival_max_rise]
+}
+dict for {group values} $register_late {
+    puts $out [format "%s late %.1f to %.1f ps" $group [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 with_output_to_variable latency { report_clock_latency {*}$scene -include_internal_latency -clock clk -digits 1 }
 puts $out "every sink, with the tiles' own insertion (limit $insertion_limit ps, spread $skew_limit ps):"
 puts $out $latency
+
+# The same with the late derate on both sides, which is how flat timing measures the spread.
+set_timing_derate -early 1.05 -cell_delay
+set_timing_derate -early 1.05 -net_delay
+with_output_to_variable latency { report_clock_latency {*}$scene -include_internal_latency -clock clk -digits 1 }
+puts $out "every sink, late arrivals only:"
+puts $out $latency
 close $out
+read_sdc $::env(SDC_FILE)
 

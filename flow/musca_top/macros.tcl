@@ -55,7 +55,9 @@ set tile_pitch [expr {ceil(($tile_w + $tile_channel) / $track_pitch - 1e-6) * $t
 # at the top of the core start one track lower.
 # From the west: result and curve stores (pins east), the first estimate stack (pins west), then
 # the second (pins east) and third (pins west) stacks, so each pin edge faces a logic channel.
-# Bank 0 (u_est_ram 0 to 2) is the lower row and bank 1 (3 to 5) the upper one.
+# Bank 0 (u_est_ram 0 to 2) is the lower row and bank 1 (3 to 5) the upper one. Stacked SRAMs
+# stand apart by sram_stack_gap: abutted, the router could not reach the pin next to their shared
+# edge without an M4 spacing fault against the other SRAM.
 set x_result $core_x
 set x_stack1 [expr {$core_x + $sram_w + $sram_channel}]
 set x_stack2 [expr {$x_stack1 + $sram_w}]
@@ -70,11 +72,11 @@ foreach name [instances_of fakeram_256x128] {
     }
     set index [index_of $name]
     set x [lindex $stack_x [expr {$index % 3}]]
-    set y [expr {$core_y + ($index / 3) * $sram_h}]
+    set y [expr {$core_y + ($index / 3) * ($sram_h + $sram_stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $stack_orient [expr {$index % 3}]]
 }
 foreach name [instances_of fakeram_256x64] {
-    place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - $track_pitch - $curve_h}]] -orientation MY
+    place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - $track_pitch - $sram_stack_gap - $curve_h}]] -orientation MY
 }
 
 # tile array

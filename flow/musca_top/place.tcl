@@ -3,6 +3,76 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# turnaround register
+# u_turn sits in the turn strip east of the array, and its flops are packed around the height of the
+# middle channel, where the wire from tile 7's link_out down to tile 8's link_in is cut in half. The
+# bits whose pins lie furthest from the channel get the slots nearest it, so that no hop is much over
+# half the longest turn. The cells stay fixed through global placement and are legalized with the rest.
+proc pin_y {iterm} {
+    set box [$iterm getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2}
+}
+proc tile_pin_y {net pin_pattern} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::tile_master && [string match $pin_pattern [[$iterm getMTerm] getName]]} {
+            return [pin_y $iterm]
+        }
+    }
+    return ""
+}
+set tile_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $tile_master ? [$inst getBBox] : [continue]} }]
+set array_east [tcl::mathfunc::max {*}[lmap box $tile_boxes { $box xMax }]]
+set row_a_bottom [tcl::mathfunc::max {*}[lmap box $tile_boxes { $box yMin }]]
+set row_b_top [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box yMax }]]
+set turn_middle [expr {($row_a_bottom + $row_b_top) / 2}]
+set core [$block getCoreArea]
+
+# each member with its span between the two tile pins; the inverter after a flop goes with it
+set turn_members {}
+foreach inst [$block getInsts] {
+    if {![string match u_turn.* [$inst getName]]} continue
+    set span 0
+    set followers {}
+    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL"} {
+        set above [tile_pin_y [[$inst findITerm D] getNet] link_out*]
+        set flop_output [[$inst findITerm QN] getNet]
+        set below [tile_pin_y $flop_output link_in*]
+        if {$below eq "" && $flop_output ne "NULL"} {
+            foreach iterm [$flop_output getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(INV|BUF)} [[$load getMaster] getName]]} continue
+                lappend followers $load
+                set below [tile_pin_y [[lindex [lmap term [$load getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet] link_in*]
+            }
+        }
+        if {$above ne "" && $below ne ""} { set span [expr {$above - $below}] }
+    }
+    lappend turn_members [list $span $inst $followers]
+}
+
+# slots in rows outwards from the middle channel, each row filled from the array's side
+set slot_width [expr {round(1.6 * $dbu)}]
+set row_pitch [expr {round($row_height * $dbu)}]
+set first_x [expr {$array_east + round(([lindex $macro_halo 0] + 0.5) * $dbu)}]
+set per_row [expr {max(1, ([$core xMax] - $first_x) / $slot_width)}]
+set turn_cells {}
+set slot 0
+foreach member [lsort -real -decreasing -index 0 $turn_members] {
+    lassign $member span inst followers
+    set row [expr {$slot / $per_row}]
+    set offset [expr {($row + 1) / 2 * $row_pitch * ($row % 2 ? 1 : -1)}]
+    set x [expr {$first_x + ($slot % $per_row) * $slot_width}]
+    foreach cell [concat [list $inst] $followers] {
+        $cell setLocation $x [expr {$turn_middle + $offset}]
+        $cell setPlacementStatus FIRM
+        lappend turn_cells $cell
+        incr x [[$cell getMaster] getWidth]
+    }
+    incr slot
+}
+puts "place: [llength $turn_cells] turnaround cells in $slot slots, [expr {($slot + $per_row - 1) / $per_row}] rows around the middle channel"
+
 # first placement, for the chain order
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
@@ -60,6 +130,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The turnaround's flops join chains 7 and 8 right after their tiles, whose scan pins lie beside the
+# turn strip, so that no chain runs from the column out to the strip and back.
+set turn_flops [lmap flop $clk_flops { expr {[string match u_turn.* [$flop getName]] ? $flop : [continue]} }]
+set clk_flops [lmap flop $clk_flops { expr {$flop in $turn_flops ? [continue] : $flop} }]
+set turn_order [serpentine $turn_flops [expr {round($scan_band_width * $dbu)}]]
+set turn_half [expr {[llength $turn_order] / 2}]
+set turn_runs [dict create 7 [lrange $turn_order 0 [expr {$turn_half - 1}]] 8 [lrange $turn_order $turn_half end]]
+
 # Chains 0 to 15: a few clk flops at scan_in[k], tile k's two chains, a share of the column's
 # clk flops, and a few clk flops at scan_out[k], so that both ports meet their func budgets.
 set ports {}
@@ -104,7 +182,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $tile_in connect [thread_chain $block $chain $in_net [dict get $heads $chain]]
 
     $out_term disconnect
-    set top_flops [concat [dict get $runs $chain] [dict get $exits $chain]]
+    set top_flops [concat [expr {[dict exists $turn_runs $chain] ? [dict get $turn_runs $chain] : {}}] [dict get $runs $chain] [dict get $exits $chain]]
     set last [thread_chain $block $chain $tile_out_net $top_flops]
     $out_term connect $last
     puts "scan: chain $chain holds [expr {[llength [dict get $heads $chain]] + [llength $top_flops]}] top flops and tile $chain"
@@ -153,7 +231,7 @@ write_def $output_dir/3_1_gpl.def
 write_verilog $output_dir/3_1_gpl.v
 check_constraints $output_dir/reports/3_1_check_setup.rpt
 
-foreach cell $reset_cells { $cell setPlacementStatus PLACED }
+foreach cell [concat $reset_cells $turn_cells] { $cell setPlacementStatus PLACED }
 
 # buffers at the ports, electrical repair
 estimate_parasitics -placement

@@ -11,7 +11,9 @@ set tile_channel 8.0
 set channel_limit 10.0
 set sram_channel 10.0
 set link_strip 10.0
-set turn_strip 10.0
+set turn_strip 12.0
+# gap between two stacked SRAMs, so that the pins next to their shared edge can be reached on M4
+set sram_stack_gap 0.54
 set north_strip 4.32
 set track_pitch 0.048
 set track_offset 0.012
@@ -57,12 +59,15 @@ set max_wire_length 200
 set setup_margin 10
 
 # timing corners of each stage; every other stage runs at SS alone
-set stage_corners {cts {ss ff}}
+set stage_corners {cts {ss ff} route {ss ff} eco {ss ff} final {ss ff}}
 
 # clock tree
 set clock_wire_layer M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+# The first trunk buffer is weak on purpose. Its delay puts the tile pins at about 230 ps by the
+# placement estimate, so that the tiles' flops (about 170 ps further in) arrive closer to the registers.
+set clock_trunk_top_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_cluster_size 24
@@ -70,8 +75,28 @@ set clock_cluster_diameter 40
 set tile_pin_insertion_limit 245
 set insertion_limit 595
 set skew_limit 100
+# an SRAM clocked later than this after the registers' mean moves up one level of the tree (ps)
+set sram_clock_late 15
 
 # timing repair after the tree
 set hold_margin 15
 # The platform bars every *xp* cell, the delay cells among them; hold repair gets the RVT ones back.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+# Held-back capacity as in the tile, where M4 carries the link and needs less held back than M2 and M3.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+# Each threshold flavour has its own implant, so every flavour needs its own fillers.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ECO on the routed top
+set eco_hold_margin 8
+set eco_setup_margin 5
+# delay of each delay cell at FF on a short routed net (ps), and the ratio of SS to FF delay
+set eco_delay_cells {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 19 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 33}
+set eco_slow_factor 2.8
