@@ -34,7 +34,7 @@ TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(
 all: place-tile
 
 # synthesis
-$(TILE_SYNTH)/$(TILE).v: $(call stamp,$(TILE)_synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl Makefile)
+$(TILE_SYNTH)/$(TILE).v: $(call stamp,$(TILE)_synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
 	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
 	SDC_MODE=layout $(SYNTH) $(TILE) $(TILE_SYNTH) $(TILE_SDC) $(TILE_RTL) > $(TILE_SYNTH)/synth.log 2>&1 \
 		|| { tail -30 $(TILE_SYNTH)/synth.log; exit 1; }
