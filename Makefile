@@ -187,3 +187,8 @@ signoff: tile top
 	signoff run signoff/$(TILE).toml
 	signoff run signoff/$(TOP).toml
 	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck
+
+# pictures for the documents, made from the routed layouts
+doc-pictures: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
+	convert $(TOP_DIR)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(TOP).png
+	convert $(TILE_DIR)/$(TILE).png -resize 260x -strip -colors 64 doc/images/$(TILE).png
