@@ -26,39 +26,21 @@
     "sync": true
   },
   "bench": {
-    "top": "musca_tb",
+    "top": "musca_tile_tb",
     "files": [
-      "rtl/top/musca_collector.sv",
-      "rtl/top/musca_formatter.sv",
-      "rtl/top/musca_gram.sv",
-      "rtl/top/musca_ingress.sv",
-      "rtl/top/musca_link_turn.sv",
-      "rtl/top/musca_regs.sv",
-      "rtl/top/musca_selector.sv",
-      "rtl/top/musca_sequencer.sv",
-      "rtl/top/musca_sram_256x128.sv",
-      "rtl/top/musca_sram_256x64.sv",
-      "rtl/top/musca_top.sv",
-      "tb/musca_est_source.sv",
-      "tb/musca_report_checker.sv",
-      "tb/musca_port_checker.sv",
-      "tb/musca_tb.sv"
+      "tb/musca_tile_tb.sv"
     ],
-    "instance": "dut.u_tile[0].u_tile",
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/tile_cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=held +seed=2",
-      "+test=config +seed=3",
-      "+test=rst_clk +seed=4",
-      "+test=rst_cfg +seed=5",
-      "+test=first_cycle +seed=6",
-      "+test=framing +seed=7"
+      "+test=rst_mid +seed=2",
+      "+test=wake_late +seed=3",
+      "+test=corners +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,3 +55,8 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
