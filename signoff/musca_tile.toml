@@ -49,13 +49,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
-# memories of the top, which the workload bench instantiates around the tile
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
 [power]
 workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
