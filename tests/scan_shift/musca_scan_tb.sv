@@ -17,8 +17,10 @@ module musca_scan_tb;
 
   `DUT dut (
     .clk(clk),
+    .rst_n(1'b1),
 `ifdef CFG_CLOCK
     .clk_cfg(clk),
+    .rst_cfg_n(1'b1),
 `endif
     .scan_en(1'b1),
     .scan_in(scan_in),
@@ -54,6 +56,10 @@ module musca_scan_tb;
       if (!$value$plusargs(name, length[k])) $fatal(1, "no expected length for chain %0d", k);
       name = $sformatf("invert%0d=%%d", k);
       if (!$value$plusargs(name, invert[k])) $fatal(1, "no expected polarity for chain %0d", k);
+      if (length[k] == 0) begin
+        errors++;
+        $display("chain %0d: not traced in the netlist", k);
+      end
       if (length[k] > longest) longest = length[k];
       lfsr[k] = 16'hACE1 ^ (16'h1F3 * (k + 1));
     end
@@ -62,7 +68,7 @@ module musca_scan_tb;
       @(negedge clk);
       for (int k = 0; k < CHAINS; k++) begin
         // compare before the new bit goes in: the bit of cycle c shows after length edges
-        if (cycle >= length[k] && cycle < length[k] + EXTRA) begin
+        if (length[k] > 0 && cycle >= length[k] && cycle < length[k] + EXTRA) begin
           if (scan_out[k] !== (history[k][cycle - length[k]] ^ invert[k][0])) begin
             errors++;
             if (errors < 10) $display("chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k], history[k][cycle - length[k]] ^ invert[k][0]);
