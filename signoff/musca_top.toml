@@ -40,3 +40,20 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.ack"]
+reason = "the four-phase request and acknowledge of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_we", "cfg_addr", "cfg_wdata"]
+reason = "the master holds write flag, address and data from before cfg_req rises until cfg_ack rises, and clk samples them only when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.cfg_rdata"]
+reason = "the read data register of the clk side stays unchanged while its acknowledge is up, and clk_cfg captures it when the synchronized acknowledge rises"

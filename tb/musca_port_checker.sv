@@ -68,12 +68,13 @@ module musca_port_checker (
       assert (cfg_ack === 1'b0 && cfg_rdata === 32'h0) else $error("cfg_ack %b cfg_rdata %08h after a rst_cfg_n edge", cfg_ack, cfg_rdata);
     end else begin
       if (rst_cfg_n) assert (!$isunknown(cfg_ack)) else $error("cfg_ack unknown");
-      if (cfg_ack && !ack_q) begin
+      // At an edge with rst_cfg_n low, cfg_ack still shows the value from before the reset acts.
+      if (rst_cfg_n && cfg_ack && !ack_q) begin
         assert (req_q) else $error("cfg_ack rose without a request");
         assert (!acked) else $error("second cfg_ack for one request");
         assert (age >= 3) else $error("cfg_ack rose %0d cycles after the request, too soon for a real access", age);
       end
-      if (!cfg_ack && ack_q) begin
+      if (rst_cfg_n && !cfg_ack && ack_q) begin
         assert (!req_q) else $error("cfg_ack fell while cfg_req was high");
       end
     end

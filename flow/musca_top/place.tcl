@@ -138,17 +138,17 @@ set turn_order [serpentine $turn_flops [expr {round($scan_band_width * $dbu)}]]
 set turn_half [expr {[llength $turn_order] / 2}]
 set turn_runs [dict create 7 [lrange $turn_order 0 [expr {$turn_half - 1}]] 8 [lrange $turn_order $turn_half end]]
 
-# Chains 0 to 15: a few clk flops at scan_in[k], tile k's two chains, a share of the column's
-# clk flops, and a few clk flops at scan_out[k], so that both ports meet their func budgets.
+# Chains 0 to 15: tile k's two chains straight from scan_in[k], a share of the column's clk flops,
+# and a few clk flops at scan_out[k], so that the port meets its func budget. The tile's scan_in
+# stays on the port, as in the RTL, so the tiles' inputs in function equal the RTL's; the SDC cuts
+# that path in func, where it is never captured.
 set ports {}
 for {set chain 0} {$chain < 16} {incr chain} {
     dict set ports $chain in [pin_location [$block findBTerm "scan_in\[$chain\]"]]
     dict set ports $chain out [pin_location [$block findBTerm "scan_out\[$chain\]"]]
 }
-set heads {}
 set exits {}
 for {set chain 0} {$chain < 16} {incr chain} {
-    dict set heads $chain [take_nearest clk_flops [dict get $ports $chain in] $scan_port_flops]
     dict set exits $chain [lreverse [take_nearest clk_flops [dict get $ports $chain out] $scan_port_flops]]
 }
 
@@ -172,20 +172,17 @@ foreach entry $by_port {
 
 for {set chain 0} {$chain < 16} {incr chain} {
     set tile [$block findInst "u_tile\[$chain\].u_tile"]
-    set tile_in [$tile findITerm "scan_in\[0\]"]
     set tile_out_net [[$tile findITerm "scan_out\[1\]"] getNet]
-    set in_term [$block findBTerm "scan_in\[$chain\]"]
     set out_term [$block findBTerm "scan_out\[$chain\]"]
 
-    set in_net [$in_term getNet]
-    $tile_in disconnect
-    $tile_in connect [thread_chain $block $chain $in_net [dict get $heads $chain]]
-
+    # The tile's output net kept the port's name, which the netlist writer would merge back into the
+    # port, so it is renamed once the port leaves it.
     $out_term disconnect
+    $tile_out_net rename "tile${chain}_scan_out"
     set top_flops [concat [expr {[dict exists $turn_runs $chain] ? [dict get $turn_runs $chain] : {}}] [dict get $runs $chain] [dict get $exits $chain]]
     set last [thread_chain $block $chain $tile_out_net $top_flops]
     $out_term connect $last
-    puts "scan: chain $chain holds [expr {[llength [dict get $heads $chain]] + [llength $top_flops]}] top flops and tile $chain"
+    puts "scan: chain $chain holds [llength $top_flops] top flops after tile $chain"
 }
 
 # Chain 16 holds the clk_cfg flops and ends on the one nearest scan_out[16] that is no synchronizer stage.
