@@ -27,7 +27,8 @@ whole hierarchy.
      - Every clock gate is open while its domain is in reset. The link's kind
        and result-valid bits are reset. ``rst_n`` is held for the reset
        pipeline depth plus two cycles (six cycles).
-     - four-state reset simulation; ``test=rst_clk``
+     - four-state reset simulation (``make reset-xcheck``);
+       ``test=rst_clk``; tile bench ``test=rst_mid``
    * - R2
      - A pass word changes the tile's hypothesis while tone 255 of the previous
        pass is still in the Gram unit and lanes, so subband 15 is computed and
@@ -75,21 +76,23 @@ whole hierarchy.
      - serious
      - Minimum input delay of about -100 ps on ``link_in``, ``rst_n`` and
        ``scan_in``, derived in the constraints document.
-     - flat timing at FF and SS, func and shift (after routing)
+     - ``make check-flat-timing`` on the routed top (hops and scan hops at
+       SS and FF, func and shift)
    * - R8
      - A tile outline sized from the synthesized area at 58% ends at 64 to 79%
        once scan, hold guards, the tree and repair are in.
      - serious
      - The core is sized from 1.2 times the synthesized area and corrected
        once after the first placement.
-     - utilization check on the routed tile
+     - ``make check-utilization`` and sign-off's placement check on the
+       routed tile
    * - R9
      - Tile views written with a driving cell on ``clk`` add about 25 ps to
        every arc, so top timing on the views disagrees with flat timing.
      - serious
      - Views are written one corner a session from an SDC without
        ``set_driving_cell``.
-     - Liberty against flat comparison at SS, TT and FF
+     - ``make check-views-vs-flat`` at SS, TT and FF
    * - R10
      - Without framing, ``rst_n`` alone after beat 517 makes every later
        report straddle two of the source's reports.
@@ -135,7 +138,7 @@ whole hierarchy.
      - A 130 um control column makes the top 3.4:1.
      - minor
      - Column sized from the SRAM stacks and logic, about 95 um.
-     - aspect and channel check on the top
+     - ``flow/checks/check_top.tcl`` on the placed and final top
    * - C1
      - ``rst_n`` alone just after a read's acknowledge: the ``clk`` side
        clears its acknowledge, sees the request still high, runs the read
@@ -162,7 +165,7 @@ whole hierarchy.
      - The top's drop is taken with each tile's power from the tile's own
        sign-off run, which is the sign-off tool's rule for a hardened block.
        A project check fails if any tile instance carries no current.
-     - top sign-off ``ir`` with the tile-current check (after routing)
+     - top sign-off ``ir`` with ``make check-tile-current``
    * - C4
      - An overlong report (source restarts after 500 beats) is marked full
        after 1,024 beats and processed from mixed channels before its late
