@@ -1,0 +1,122 @@
+Runs
+====
+
+One row for each run that decided something. Slack is sign-off's where the
+run reached it, else the flow's own report at that stage (SS setup, FF hold).
+Overflow counts global-route gcell edges over their adjusted capacity. DRC is
+the router's violations after fill; sign-off's deck is in the records. The
+records beside this table give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - tile, four lanes
+     - f62f9c2
+     - detailed placement
+     - +40.8 ps
+     - 0
+     - -96 ps (guard not built)
+     -
+     -
+     - 14,854 synthesized
+     - ``musca_tile_first_placement.rst``
+   * - tile, five lanes, core kept
+     - d8b1532 (tree)
+     - detailed placement
+     - -6.3 ps
+     - 
+     - -91.7 ps (guard not built)
+     -
+     -
+     - 19,341, 54.7%
+     - ``musca_tile_core_size.rst``
+   * - tile, route with uniform layer reserve
+     - d8b1532 (tree)
+     - global route
+     -
+     -
+     -
+     - 1 to 2
+     -
+     -
+     - ``musca_tile_overflow.rst``
+   * - tile, ECO judged on the router's extraction
+     - d8b1532 (tree)
+     - sign-off timing and layout
+     - -36.6 ps
+     -
+     - +14.6 ps
+     - 0
+     - 0
+     -
+     - ``musca_tile_routed_timing.rst``
+   * - tile, final flow
+     - d8b1532
+     - sign-off timing and layout
+     - +45.1 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 20,671, 57.7%
+     - ``musca_tile_routed_timing.rst``
+   * - top, first tree
+     - before 5063392
+     - clock tree
+     - -118.9 ps
+     - -2,494.7 ps
+     - +14.9 ps
+     -
+     -
+     - 25,498
+     - ``musca_top_first_tree.rst``
+   * - top, first route
+     - before e6e35ce
+     - detailed route
+     - +39.7 ps (global route)
+     -
+     - +15.0 ps
+     - 3
+     - 4
+     -
+     - ``musca_top_routing.rst``
+   * - top, balanced tree and final route
+     - e6e35ce
+     - sign-off timing and layout
+     - +38.1 ps
+     - 0
+     - +13.3 ps
+     - 5 (one track each)
+     - 0
+     - 27,109, 3,898.5 um2
+     - ``musca_top_clock_tree.rst``, ``musca_top_signoff_timing_layout.rst``
+   * - top, mutant baseline
+     - before 5063392
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``musca_top_mutant_baseline.rst``
+   * - top, first whole sign-off
+     - 7937a7b
+     - whole sign-off, 8 checks failed
+     - +38.1 ps
+     - 0
+     - +13.3 ps
+     - 5
+     - 0
+     - 27,109
+     - ``musca_top_first_signoff.rst``
