@@ -175,8 +175,8 @@ scan-shift-top: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
 # its synthesized netlist.
 CI_CORES ?= 12
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TOP)
-	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TILE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TOP)
+	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TILE)
 	$(MAKE) ci-tile reset-xcheck
 	$(MAKE) views-tile synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(TOP).early

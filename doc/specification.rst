@@ -407,6 +407,22 @@ selector, register block and formatter in the north-west near their ports. The
 top routes on M1 to M7, its grid runs M6 over the tiles' M5 straps, and M7
 carries its supply pins.
 
+Outlines
+--------
+
+Both outlines come from the routed layouts. The tile's core was sized from
+1.2 times its synthesized area at 58% utilization and corrected once by 1.04
+after the first placement, and it routes at 57.7%. The top's height is set by
+the two tile rows and the middle channel, and its width by the array and the
+SRAM column, as the floorplan document derives.
+
+=========  ===================  ===================  ======
+level      die (um)             core (um)            aspect
+=========  ===================  ===================  ======
+tile       58.698 x 86.94       56.538 x 84.78       1.48:1
+top        636.822 x 188.46     634.662 x 186.3      3.38:1
+=========  ===================  ===================  ======
+
 Clock tree and power
 --------------------
 
