@@ -35,12 +35,12 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set grid_width 0.288
+set grid_width 0.576
 set grid_spacing 0.096
 set grid_pitch 5.4
 set supply_width 0.544
 set supply_spacing 0.096
-set supply_pitch 10.8
+set supply_pitch 5.4
 set sram_strap_pitch 2.7
 
 # scan
