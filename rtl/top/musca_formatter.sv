@@ -55,18 +55,27 @@ module musca_formatter (
     end
   end
 
-  // output word register, so the port sees a flop
+  // output word register, so the port sees a flop; rpt_last is reset so that no control output is
+  // unknown after reset, the data are not
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      rpt_last <= 1'b0;
+    end else if (report_load) begin
+      rpt_last <= 1'b0;
+    end else if (word_taken) begin
+      rpt_last <= word[3];
+    end
+  end
+
   always_ff @(posedge data_clk) begin
     if (report_load) begin
       rpt_data <= {sent_count, 11'd0, report_none, report_hypothesis, report_modulation,
                    report_none ? 4'd0 : cqis[67:64]};
-      rpt_last <= 1'b0;
     end else if (word_taken) begin
       rpt_data <= ({32{word[0]}} & cqis[31:0])
                 | ({32{word[1]}} & cqis[63:32])
                 | ({32{word[2]}} & {16'd0, rate})
                 | ({32{word[3]}} & digest);
-      rpt_last <= word[3];
     end
   end
 
