@@ -120,3 +120,33 @@ records beside this table give the paths, causes and fixes.
      - 0
      - 27,109
      - ``musca_top_first_signoff.rst``
+   * - tile, whole sign-off
+     - 31f7b04
+     - SIGNOFF PASS
+     - +45.1 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 20,671, 57.7%
+     - ``musca_tile_signoff.txt``
+   * - top, drop with the tiles' power
+     - 175e3f3
+     - sign-off power and IR
+     -
+     -
+     -
+     -
+     -
+     - 1.44% before, 1.18% after
+     - ``musca_top_ir.rst``
+   * - top, whole sign-off
+     - 1466d60
+     - whole sign-off, FAIL on port skew, mutants open
+     - +36.3 ps
+     - 0
+     - +13.7 ps
+     - 10 (one track each)
+     - 0 (deck: none beyond stock)
+     - 27,193, 3,937.5 um2
+     - ``musca_top_signoff.txt``, ``flat_timing.txt``, ``views_vs_flat.rst``
