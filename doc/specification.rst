@@ -483,6 +483,8 @@ multiplies reduce to shifts and adds ahead of one 16-bit noise product. The
 plan's 4,000 cells of clock, scan and hold cells are not synthesized cells:
 scan flops replace flops one for one, and hold buffers come with the layout.
 
-The top's own logic is about 14,900 cells in a first synthesis with the tile
-as a black box. Its unit counts are in the README with the run that gives
-them.
+The top's own logic synthesizes to 16,281 cells with the tile as a black box
+(plan 16,000), of which the channel Gram unit takes about 6,500 and the
+selector about 3,300. The whole design is about 284,600 cells (sixteen tiles
+and the top), against the first estimate of 384,000, because the tile came
+out smaller than planned at the largest lane count the top can feed.
