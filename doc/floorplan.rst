@@ -23,20 +23,20 @@ that every one of the 351 bits leaves one tile and enters the next on the same
 M4 track, and stops if a bit does not. The snapping leaves the middle channel
 at 7.992 um and the channels in a row at 8.022 um.
 
-===========================  ===============  ==========================================
-item                         size (um)        derivation
-===========================  ===============  ==========================================
-tile                         58.698 x 86.94   the tile's LEF view
-channel between tiles        8.022            8 um rounded up to the track grid
-tile array                   525.738 x 181.88 8 x 58.698 + 7 x 8.022, 2 x 86.94 + 8
-SRAM column                  86.88            4 x 16.72 + 2 x 10 (two logic channels)
-link strip                   10.0             head and tail registers, west of tiles 0 and 15
-control column               96.88            SRAM column and link strip
-turn strip                   12.044           ``u_turn`` and the 351 link wires turning down
-north strip                  4.32             port buffers and the clock root
-core                         634.662 x 186.3  rounded to the site (0.054) and row (0.27)
-die                          636.822 x 188.46 core plus 1.08 on each side
-===========================  ===============  ==========================================
+===========================  =================  ==========================================
+item                         size (um)          derivation
+===========================  =================  ==========================================
+tile                         58.698 x 86.94     the tile's LEF view
+channel between tiles        8.022              8 um rounded up to the track grid
+tile array                   525.738 x 181.88   8 x 58.698 + 7 x 8.022, 2 x 86.94 + 8
+SRAM column                  86.88              4 x 16.72 + 2 x 10 (two logic channels)
+link strip                   10.0               head and tail registers, west of tiles 0 and 15
+control column               96.88              SRAM column and link strip
+turn strip                   12.044             ``u_turn`` and the 351 link wires turning down
+north strip                  4.32               port buffers and the clock root
+core                         634.662 x 186.3    rounded to the site (0.054) and row (0.27)
+die                          636.822 x 188.46   core plus 1.08 on each side
+===========================  =================  ==========================================
 
 The die is 3.38:1. Its height is fixed by the two tile rows and the middle
 channel. At 3:1 the die would be 565 um wide, which leaves about 40 um west of
@@ -71,15 +71,15 @@ The SRAM column
 The fakeram macros are 16.72 um wide, with every signal pin on the west edge on
 M4. From the west, the column holds:
 
-==========================  ============  =====  =======================================
-position                    instances     turn   pins face
-==========================  ============  =====  =======================================
-x = 1.08, north             u_result_ram  MY     first logic channel
-x = 1.08, below it          u_curve_ram   MY     first logic channel
-x = 27.8, south and north   u_est_ram 0, 3  R0   first logic channel
-x = 44.52, south and north  u_est_ram 1, 4  MY   second logic channel
-x = 71.24, south and north  u_est_ram 2, 5  R0   second logic channel
-==========================  ============  =====  =======================================
+==========================  ==============  =====  =======================================
+position                    instances       turn   pins face
+==========================  ==============  =====  =======================================
+x = 1.08, north             u_result_ram    MY     first logic channel
+x = 1.08, below it          u_curve_ram     MY     first logic channel
+x = 27.8, south and north   u_est_ram 0, 3  R0     first logic channel
+x = 44.52, south and north  u_est_ram 1, 4  MY     second logic channel
+x = 71.24, south and north  u_est_ram 2, 5  R0     second logic channel
+==========================  ==============  =====  =======================================
 
 The estimate stacks are two SRAMs high (168.5 um), so bank 0 (``u_est_ram`` 0
 to 2) is the lower row and bank 1 (3 to 5) the upper one, and each bank is read

@@ -73,23 +73,23 @@ A word transfers on a rising ``clk`` edge where ``rpt_valid`` and
 ``rpt_ready`` are high. ``rpt_valid`` never falls before its word is taken,
 except under ``rst_n``. A report is five words, ``rpt_last`` on the fifth:
 
-====  =======  ==========================================================
-word  bits     content
-====  =======  ==========================================================
-0     [3:0]    wideband CQI
-0     [5:4]    modulation of the winner (0 QPSK, 1 16QAM, 2 64QAM)
-0     [10:6]   PMI (winner mod 32)
-0     [11]     rank indicator (0 rank 1, 1 rank 2)
-0     [12]     no hypothesis enabled; all other fields but the sequence
-               number and digest are then 0
-0     [23:13]  0
-0     [31:24]  sequence number: reports completed since reset, mod 256
-1     [4s+3:4s]  CQI of subband s, s = 0 to 7
-2     [4s+3:4s]  CQI of subband 8 + s
-3     [15:0]   rate of the winner, ``rank * W[m*]``
-3     [31:16]  0
-4     [31:0]   digest, the sum of the report's 1,024 results mod 2^32
-====  =======  ==========================================================
+====  ==========  ==========================================================
+word  bits        content
+====  ==========  ==========================================================
+0     [3:0]       wideband CQI
+0     [5:4]       modulation of the winner (0 QPSK, 1 16QAM, 2 64QAM)
+0     [10:6]      PMI (winner mod 32)
+0     [11]        rank indicator (0 rank 1, 1 rank 2)
+0     [12]        no hypothesis enabled; all other fields but the sequence
+                  number and digest are then 0
+0     [23:13]     0
+0     [31:24]     sequence number: reports completed since reset, mod 256
+1     [4s+3:4s]   CQI of subband s, s = 0 to 7
+2     [4s+3:4s]   CQI of subband 8 + s
+3     [15:0]      rate of the winner, ``rank * W[m*]``
+3     [31:16]     0
+4     [31:0]      digest, the sum of the report's 1,024 results mod 2^32
+====  ==========  ==========================================================
 
 Reports leave in the order their estimates arrived. A report's first pass
 starts only when the formatter is empty, so a held stream stops the passes,

@@ -41,7 +41,8 @@ ps, so it was dropped. The third run passed every check.
 figure                                     limit       first run   second run  third run
 =========================================  ==========  ==========  ==========  ==========
 setup WNS, func, SS                        0           +27.7 ps    +38.1 ps    +38.1 ps
-setup WNS, func, TT / FF                   0           +168 / +229 +173 / +233 +173 / +233
+setup WNS, func, TT                        0           +168 ps     +173 ps     +173 ps
+setup WNS, func, FF                        0           +229 ps     +233 ps     +233 ps
 hold WNS, func, FF                         0           +13.9 ps    +13.3 ps    +13.3 ps
 setup WNS, shift, SS                       0           +4,553 ps   +4,549 ps   +4,549 ps
 hold WNS, shift, FF                        0           +13.9 ps    +13.3 ps    +13.3 ps
