@@ -43,14 +43,14 @@ winner's MI to SINR through the curve store, turns SINR into CQI with the
 thresholds, and hands five words to the report formatter.
 
 ``LANES`` (package ``musca_pkg``, 3 to 6) is the number of pair-metric lanes a
-tile. A tone takes ``TP = ceil(112 / LANES)`` cycles, so a report takes
-``4 x 256 x TP`` cycles of tone issue: 28,672 cycles at four lanes. The pass
-word sits in the idle gap before a pass's first tone, so it costs no cycles.
-The channel Gram unit does two complex multiply-accumulates a cycle and needs
-20 cycles a tone, so ``LANES`` of 6 (``TP`` = 19) is not supported by this top.
+tile, and it is 6. A tone takes ``TP = ceil(112 / LANES)`` = 19 cycles, so a
+report takes ``4 x 256 x TP`` = 19,456 cycles of tone issue. The pass word sits
+in the idle gap before a pass's first tone, so it costs no cycles. The channel
+Gram unit must therefore deliver one tone's ``R`` at least every 19 cycles.
+Its schedule, under Channel Gram unit below, takes 16.
 
-LANES was chosen after the first synthesis, to bring the tile nearest to its
-planned 23,000 cells. The counts and the choice are in the section `Size`_.
+``LANES`` was chosen to bring the tile nearest to its planned 23,000 cells. The
+counts are in the section `Size`_.
 
 Number formats
 --------------
@@ -73,6 +73,39 @@ Channel Gram matrix
   ``sat_18((x + 128) >> 8)``. They go onto the link in this order, value ``v``
   in gram bits ``[18v+17:18v]``: ``R00, R11, R22, R33``, then
   ``Re, Im`` of ``R01, R02, R03, R12, R13, R23``.
+
+Channel Gram unit
+  The unit has two complex multiply-accumulate units, A and B, each with four
+  12 x 12 real multipliers. A complex term ``conj(H[r][p]) * H[r][q]`` takes
+  all four (``Hi_p*Hi_q``, ``Hq_p*Hq_q``, ``Hi_p*Hq_q``, ``Hq_p*Hi_q``). A
+  diagonal term ``Hi_p*Hi_p + Hq_p*Hq_p`` is real and needs only two, so in
+  slots 0 and 1 unit A forms two diagonal terms at once. The first goes
+  through the real path, and the second (``Hi_q*Hi_q + Hq_q*Hq_q``) through
+  the imaginary path, whose subtractor then adds. Each product is 24 bits
+  signed and each sum 27 bits signed, starting from the rounding constant
+  128. A diagonal sum can reach ``2^25 + 128``, which ``sat_18`` clamps to
+  131,071, so both paths must keep the full width and the upper clamp. A term sums the four receive antennas in
+  four consecutive cycles, one antenna a cycle, so a tone runs as four slots
+  of four cycles:
+
+  ====  ======================  =========
+  slot  unit A                  unit B
+  ====  ======================  =========
+  0     ``R00`` and ``R11``     ``R02``
+  1     ``R22`` and ``R33``     ``R03``
+  2     ``R01``                 ``R12``
+  3     ``R13``                 ``R23``
+  ====  ======================  =========
+
+  The four slots take 16 cycles, within ``TP`` = 19, which leaves three idle
+  cycles a tone. Operands are registered, the partial products and the product take a stage
+  each, and the sum a third, so the values of a slot are complete five cycles
+  after its last operand cycle and a tone is done 21 cycles after its start.
+  A new tone may start 19 cycles after the last, while the previous tone's
+  last slot is still in the pipeline, because every stage carries its own
+  slot and antenna number. Each slot's values go into registers of their own,
+  behind a clock gate that opens for one cycle, and the sequencer sends the
+  tone word once slot 3 is written.
 
 Precoders
   Hypothesis ``h`` is rank 1 for ``h < 32`` and rank 2 otherwise; ``i = h mod
@@ -262,18 +295,20 @@ Result slots
   The head register tags every cycle's slot with ``res_owner`` equal to a
   free-running four-bit count and ``res_valid`` 0. A tile may fill only an
   empty slot that it owns, so no two tiles ever meet on a slot. A tile finishes
-  one result every 16 tones (448 cycles at four lanes) and meets a slot of its
+  one result every 16 tones (304 cycles at six lanes) and meets a slot of its
   own every 16 cycles. It holds up to two results, oldest first.
 
 Sequencing
   Tone words of a pass are exactly ``TP`` cycles apart, and a pass follows the
   one before without a gap while a full bank waits. The pass word goes out
   ``TP / 2`` cycles (rounded down) before the pass's first tone word. The pass
-  word loads a next-hypothesis register (and the next noise scales) in the
-  tile, which become current when tone 0 of the new pass enters the codebook
-  Gram unit. The hypothesis and rank then travel with ``G`` to the lanes and
-  with the sums to the result, because the last tone of one pass is still in
-  the lanes when the first tone of the next enters the Gram unit.
+  word loads a next-hypothesis register and the next noise scales in the
+  tile. The hypothesis becomes current when tone 0 of the new pass enters the
+  codebook Gram unit, and then travels with ``G`` to the lanes and with the
+  sums to the result. The noise scales become current when tone 0 reaches the
+  lanes. Both are needed because the last tone of one pass is still in the
+  lanes when the first tone of the next enters the Gram unit, and the noise
+  scales can differ between two reports.
 
 Wake
   The top raises wake at least three cycles ahead of the first word of a
@@ -332,9 +367,10 @@ Result store
   later.
 
   The store holds one report. Report ``n+1``'s pass-0 results overwrite report
-  ``n``'s pass-0 words about 450 cycles after report ``n+1`` starts, so the
-  selector reads pass ``p``'s 64 words once all have been written, during pass
-  ``p + 1`` (pass 3 during the next report's pass 0). It then reads the 16
+  ``n``'s pass-0 words about 390 cycles after report ``n+1`` starts, so the
+  selector reads pass ``p``'s 64 words once all have been written, which is
+  during pass ``p + 1`` when reports follow each other (pass 3 during the next
+  report's pass 0), and after the last results arrive when no report follows. It then reads the 16
   words of that pass's best hypothesis again when it beats the running best,
   and keeps their values in registers.
 
@@ -452,39 +488,35 @@ gets the same guard.
 Size
 ----
 
-The first synthesis of the tile at four lanes (SS corner, registers kept, scan
-flops swapped in after synthesis one for one) gave 14,854 cells, well under
-the plan's 23,000. Each lane costs about 1,300 cells, so five lanes give about
-16,100 and six about 17,400. Six lanes would need a tone every 19 cycles from
-the channel Gram unit, which takes 20, so ``LANES`` is 5: the count nearest
-the plan that the top can feed. A report then takes ``4 x 256 x 23`` = 23,552
-cycles of tone issue, and ``report_cycles x lanes`` is about 117,800 against
-the goal of 118,000.
+The tile was first synthesized at four lanes (SS corner, registers kept, scan
+flops swapped in after synthesis one for one) to 14,854 cells, and at five
+lanes to 16,770, well under the first plan's 23,000. A lane costs about 1,300
+cells, so six lanes, the top of the range, bring the tile nearest to that
+plan. They need a tone every 19 cycles, which the channel Gram unit provides
+with the schedule above. A report then takes ``4 x 256 x 19`` = 19,456 cycles
+of tone issue, and ``report_cycles x lanes`` is about 116,800 against the goal
+of 118,000.
 
-The tile at five lanes synthesizes to 16,770 cells:
+The first synthesis at six lanes gives these counts:
 
-=========================  ======  =====
-unit                       cells   plan
-=========================  ======  =====
-codebook Gram unit         5,497   2,500
-pair-metric lanes (5)      6,539   9,500
-Jacobian-log accumulators  2,700   3,500
-subband sums               425     1,300
-tile control               576     1,500
-link stage                 428     700
-root gate and glue         605     4,000
-total                      16,770  23,000
-=========================  ======  =====
+=========================  ======
+unit                       cells
+=========================  ======
+codebook Gram unit         5,453
+pair-metric lanes (6)      7,441
+Jacobian-log accumulators  3,166
+subband sums               412
+tile control               543
+link stage                 434
+root gate and glue         634
+tile                       18,083
+=========================  ======
 
-The codebook Gram unit is twice its estimate, because it holds the whole
-288-bit ``R`` of a tone and forms eight exact 24-bit sums. The lanes are
-smaller than planned, because the coefficients are small constants and the
-multiplies reduce to shifts and adds ahead of one 16-bit noise product. The
-plan's 4,000 cells of clock, scan and hold cells are not synthesized cells:
-scan flops replace flops one for one, and hold buffers come with the layout.
-
-The top's own logic synthesizes to 16,281 cells with the tile as a black box
-(plan 16,000), of which the channel Gram unit takes about 6,500 and the
-selector about 3,300. The whole design is about 284,600 cells (sixteen tiles
-and the top), against the first estimate of 384,000, because the tile came
-out smaller than planned at the largest lane count the top can feed.
+The top's own logic synthesizes to 16,528 cells with the tile as a black box,
+of which the channel Gram unit takes 6,658, the selector 3,365 and the
+sequencer and register block 1,090 each. The planned size is this measured
+design: 18,083 cells a tile, 16,528 in the top and 305,856 in all. The first
+plan's 384,000 counted 23,000 a tile and 16,000 in the top, and the tile is
+smaller because its lanes reduce to shifts and adds
+ahead of one noise product, and because the first plan counted some 4,000
+cells of clock, scan and hold cells that come with the layout.

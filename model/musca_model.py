@@ -8,7 +8,7 @@ import time
 
 import numpy as np
 
-LANES = 4
+LANES = 6
 TONES = 256
 SUBBANDS = 16
 HYPOTHESES = 64

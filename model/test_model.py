@@ -425,7 +425,7 @@ class Registers(unittest.TestCase):
         for addr in range(16):
             if addr != 0xE:
                 mm.write_register(addr, 0xFFFFFFFF, state, curves)
-        self.assertEqual(mm.read_register(0x0, state), 0x4D435104)
+        self.assertEqual(mm.read_register(0x0, state), 0x4D435100 | mm.LANES)
         self.assertEqual(mm.read_register(0x1, state), 0)
         self.assertEqual(mm.read_register(0x2, state), 0xFFFF)
         self.assertEqual(mm.read_register(0x7, state), 0)

@@ -4,6 +4,10 @@ module musca_tile_tb;
 
   localparam int MAX_PASSES = 4;
 
+  // Tone period from the lane count, worked out here rather than taken from
+  // the package, so that a wrong period in the design shows up as a failure.
+  localparam int TONE_PERIOD = (112 + LANES - 1) / LANES;
+
   // clock
   logic clk = 1'b0;
   real  period_ns = 0.9042;
@@ -190,16 +194,17 @@ module musca_tile_tb;
     end
   endtask
 
-  // One pass as the sequencer sends it: the pass word TP / 2 cycles ahead of
-  // tone 0, then a tone word every TP cycles. Stops after tone `stop` - 1.
+  // One pass as the sequencer sends it: the pass word TONE_PERIOD / 2 cycles
+  // ahead of tone 0, then a tone word every TONE_PERIOD cycles. Stops after
+  // tone `stop` - 1.
   task automatic send_pass(int index, int stop);
     result_tail = 16 * (index + 1);
     upstream = 1'b1;
     step(link_word(pass_fields[index], 8'd0, KIND_PASS, 1'b1));
-    idle(TP / 2 - 1, 1'b1);
+    idle(TONE_PERIOD / 2 - 1, 1'b1);
     for (int tone = 0; tone < stop; tone++) begin
       step(link_word(tone_fields[256 * index + tone], 8'(tone), tone == 255 ? KIND_LAST : KIND_TONE, 1'b1));
-      idle(TP - 1, 1'b1);
+      idle(TONE_PERIOD - 1, 1'b1);
     end
   endtask
 
@@ -273,7 +278,7 @@ module musca_tile_tb;
         end
         drain();
         $display("FIGURE lanes %0d", LANES);
-        $display("FIGURE pass_cycles %0d", 256 * TP);
+        $display("FIGURE pass_cycles %0d", 256 * TONE_PERIOD);
         $display("FIGURE load_start_ns %0.1f", load_start);
         $display("FIGURE load_end_ns %0.1f", $realtime);
         idle(8, 1'b1);

@@ -1,7 +1,7 @@
 package musca_pkg;
 
   // lanes and tone period
-  localparam int LANES = 5;
+  localparam int LANES = 6;
   localparam int TERMS = 112;
   localparam int TP = (TERMS + LANES - 1) / LANES;
 

@@ -38,7 +38,7 @@ module musca_sequencer
 );
 
   // the Gram unit reports a tone done GRAM_LATENCY cycles after its start
-  localparam int GRAM_LATENCY = 25;
+  localparam int GRAM_LATENCY = 21;
   localparam int PASS_PHASE = GRAM_LATENCY - TP / 2;
 
   logic       start_ok;

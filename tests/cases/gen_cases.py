@@ -253,8 +253,14 @@ def main():
     run.writes += noise_writes(base_noise, 0)[2:] + curve_writes(curves, 0, CURVE_WORDS, 0)
     first, second, third, fourth = channel(41), channel(42, "los"), channel(43), channel(44, "flat")
     run.send(first)
-    reset_beat = run.send(second[:500], last_at=-1) + 500
-    run.send(second[500:], last_at=1023 - 500)
+
+    # The first reset falls just after the tiles finish subband 0 of report
+    # 0's first pass, while most of them still wait for their slot with a
+    # result, so that a tile which kept a result through rst_n would send it
+    # into the next report.
+    cut = 368
+    reset_beat = run.send(second[:cut], last_at=-1) + cut
+    run.send(second[cut:])
     run.add_report(third, reset, curves, 0, 1)
     run.send(third)
     run.add_report(fourth, reset, curves, 1, 1)
@@ -262,7 +268,7 @@ def main():
     fifth = channel(45, "los")
     pause_beat = run.send(fifth)
     run.add_report(fifth, reset, curves, 0, 0)
-    run.extra = [reset_beat, 0x0180, reset_beat + 524, 1, pause_beat, 1]
+    run.extra = [reset_beat, 0x0180, reset_beat + 1024 - cut, 1, pause_beat, 1]
     runs.append(run)
 
     # rst_cfg_n alone: a register write cut at point 1, a curve write that waits
