@@ -95,7 +95,8 @@ if {$core_height - $wanted_height > 2 * $row_height || $core_height < $wanted_he
     fault "die: core height [format %.3f $core_height] um, not [format %.3f $wanted_height] um rounded to rows"
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
-if {$aspect < 3.0 || $aspect > 3.5} { fault "die: aspect [format %.2f $aspect] outside 3.0 to 3.5" }
+lassign $aspect_band aspect_min aspect_max
+if {$aspect < $aspect_min || $aspect > $aspect_max} { fault "die: aspect [format %.2f $aspect] outside $aspect_min to $aspect_max" }
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $core_width $core_height $aspect]
 
 # Every hop leaves one tile and enters the next on the same M4 track.
@@ -121,9 +122,9 @@ foreach from [dict keys $tiles] {
 if {$misses > 5} { fault "link: [expr {$misses - 5}] more bits off track" }
 puts "link: 14 hops of $link_width bits checked, $misses off track"
 
-# The turnaround register splits the turn from tile 7 to tile 8, so that no hop is much longer than
-# half of it (about 90 um pin to pin, through buffers and inverters).
-set turn_hop_limit 95.0
+# The turnaround register splits the turn from tile 7 to tile 8, so that no hop is longer than half
+# the longest turn (a tile's height and half the middle channel) and the width of the turn strip.
+set turn_hop_limit [expr {$tile_height + $tile_channel / 2 + $turn_strip}]
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -62,3 +62,17 @@ proc check_macros {} {
     }
     if {$bad} { error "macro: $bad faults" }
 }
+
+# Stops the stage when the router's congestion report lists any gcell edge over capacity. The
+# router writes that report only for a route that ends over capacity, so the caller deletes it
+# before routing.
+proc require_no_overflow {report_file} {
+    if {![file exists $report_file]} return
+    set report [open $report_file]
+    set overflow [regexp -all {violation type} [read $report]]
+    close $report
+    if {$overflow} {
+        error "route: $overflow gcell edges over capacity after global routing, see [file tail $report_file]"
+    }
+}
+

@@ -64,6 +64,7 @@ foreach name $added {
         odb::dbWire_destroy [$net getWire]
     }
 }
+file delete -force $output_dir/reports/5_2_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $output_dir/reports/5_2_eco_congestion.rpt
 detailed_route -output_drc $output_dir/reports/5_2_eco_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1

@@ -6,6 +6,8 @@ set block [ord::get_db_block]
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes its congestion report only when a route ends over capacity.
+file delete -force $output_dir/reports/5_1_congestion.rpt
 global_route -congestion_report_file $output_dir/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
@@ -18,10 +20,14 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
+file delete -force $output_dir/reports/5_1_congestion.rpt
 global_route -end_incremental -congestion_report_file $output_dir/reports/5_1_congestion.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing $output_dir/reports/5_1_grt_repaired_timing.rpt
+
+# Detailed routing starts only from a global route without overflow.
+require_no_overflow $output_dir/reports/5_1_congestion.rpt
 
 # detailed route
 detailed_route -output_drc $output_dir/reports/5_route_drc.rpt \

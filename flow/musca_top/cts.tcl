@@ -192,6 +192,105 @@ foreach pin $sram_pins {
     puts [format "cts: [[$pin getInst] getName] clocked %+.1f ps from the registers' mean of %.1f ps" [expr {[sram_clock_arrival $pin] - $register_mean}] $register_mean]
 }
 
+# Port registers are held to within 5% of the period of their mean arrival. The builder balances a
+# gated branch against the free ones only coarsely, and the estimate ingress puts most of the port
+# registers behind four gates of its own. A branch whose port registers arrive on average more than
+# port_clock_late after the mean of all of them moves up the tree one level (about 40 ps): a gated
+# branch by its gate, a free one by its leaf buffer. The limit is near a level, so that a move does
+# not overshoot.
+proc port_registers {} {
+    set pins {}
+    foreach port [get_ports {est_* rpt_* cfg_*}] {
+        if {[get_property $port direction] eq "input"} {
+            foreach pin [get_fanout -from $port -flat -endpoints_only] {
+                foreach clock_pin [get_pins -of_objects [get_property $pin instance]] {
+                    if {[get_property $clock_pin is_register_clock]} { lappend pins $clock_pin }
+                }
+            }
+        } else {
+            foreach pin [get_fanin -to $port -flat -startpoints_only] {
+                if {[get_property $pin is_register_clock]} { lappend pins $pin }
+            }
+        }
+    }
+    set registers {}
+    foreach pin [lsort -unique $pins] {
+        set master [[sta::sta_to_db_inst [get_property $pin instance]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[lmap clock [get_property $pin clocks] { get_name $clock }] ne "clk"} continue
+        lappend registers $pin
+    }
+    return $registers
+}
+
+# The branch of a register: the clock gate above it, else its leaf buffer.
+proc clock_branch {pin} {
+    set net [[[sta::sta_to_db_inst [get_property $pin instance]] findITerm CLK] getNet]
+    set leaf [[$net getFirstOutput] getInst]
+    set inst $leaf
+    while {1} {
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return $leaf }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+}
+
+proc report_port_registers {registers label} {
+    set arrivals [lmap pin $registers { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set branches {}
+    foreach pin $registers arrival $arrivals {
+        dict lappend branches [[clock_branch $pin] getName] [expr {$arrival - $mean}]
+    }
+    puts [format "cts: %s, %d clk port registers from %+.1f to %+.1f ps of their mean of %.1f ps" $label [llength $registers] \
+        [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
+    return $branches
+}
+
+set port_pins [port_registers]
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name offsets} [report_port_registers $port_pins "round $round"] {
+        set late [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {$late <= $port_clock_late || [string match clock_* $name]} continue
+        set inst [$block findInst $name]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} continue
+        $input disconnect
+        $input connect [$upper getNet]
+        incr moved
+        puts [format "cts: round %d, %s clocks %d port registers %.1f ps late on average, moved up one level" $round $name [llength $offsets] $late]
+    }
+    if {!$moved} break
+}
+estimate_parasitics -placement
+report_port_registers $port_pins "balanced"
+
+# The turnaround register talks only to tiles 7 and 8, so its branch is balanced to their flops
+# (the clock pin plus the tile's own insertion) rather than to the column's registers. Its gate
+# moves up the tree a level at a time, at most twice, while the turn's flops arrive more than
+# turn_clock_late after the tiles' flops.
+set turn_pins [lmap pin [get_pins -hierarchical u_turn.*/CLK] { expr {[get_property $pin is_register_clock] ? $pin : [continue]} }]
+set turn_gate_pin [lindex [get_pins -hierarchical u_turn.u_gate*/CLK] 0]
+set turn_gate [sta::sta_to_db_inst [get_property $turn_gate_pin instance]]
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set turn_arrival [expr {[tcl::mathop::+ {*}[lmap pin $turn_pins { get_property $pin arrival_max_rise }]] / [llength $turn_pins]}]
+    set tile_arrival [expr {([get_property [get_pins u_tile\[7\].u_tile/clk] arrival_max_rise] + [get_property [get_pins u_tile\[8\].u_tile/clk] arrival_max_rise]) / 2 + $tile_flop_insertion}]
+    set late [expr {$turn_arrival - $tile_arrival}]
+    puts [format "cts: round %d, turnaround flops at %.1f ps, tiles 7 and 8 flops at %.1f ps" $round $turn_arrival $tile_arrival]
+    if {$late <= $turn_clock_late} break
+    set input [$turn_gate findITerm CLK]
+    set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    if {$upper eq "NULL" || [$upper getNet] eq "NULL"} break
+    $input disconnect
+    $input connect [$upper getNet]
+    puts [format "cts: round %d, [$turn_gate getName] moved up one level" $round]
+}
+
 # Timing repair must not resize or move the hand-built buffers, which the balance above depends on.
 set_dont_touch [get_cells clock_*]
 

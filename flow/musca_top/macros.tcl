@@ -79,6 +79,15 @@ foreach name [instances_of fakeram_256x64] {
     place_macro -macro_name $name -location [list $x_result [expr {$core_top - $sram_h - $track_pitch - $sram_stack_gap - $curve_h}]] -orientation MY
 }
 
+# The gap between the banks is the only way on M2 to M4 across the estimate stacks, for the
+# write data from the ingress and the read data to the Gram unit, so the placer keeps logic out
+# of it. The keep-out is soft because the gap's rows end in tap cells.
+set lower [[$block findInst [lindex [instances_of fakeram_256x128] 0]] getBBox]
+set upper [[$block findInst [lindex [instances_of fakeram_256x128] 3]] getBBox]
+set gap_keepout [odb::dbBlockage_create $block [expr {round($x_stack1 * $dbu)}] [$lower yMax] \
+    [expr {round(($x_stack3 + $sram_w) * $dbu)}] [$upper yMin]]
+$gap_keepout setSoft
+
 # tile array
 # Row A (tiles 0 to 7) runs west to east in R0. Row B is turned by 180 degrees and runs east to
 # west (tile 8 under tile 7), so both rows' clock, reset and scan pins face the middle channel.
@@ -125,10 +134,11 @@ foreach inst [$block getInsts] {
 
 # The global placer would spread the top's logic over the channels of the array and the turn
 # strip, far from the SRAMs and ports. A soft keep-out from the array's west edge to the core's
-# east edge keeps it in the column, and still lets the legalizer put repeaters and the tree's
-# buffers in the channels.
+# east edge, up to the top of row A, keeps it in the column and the north band, and still lets
+# the legalizer put repeaters and the tree's buffers in the channels.
 set array_west [tcl::mathfunc::min {*}[lmap name $tiles { [[$block findInst $name] getBBox] xMin }]]
-set keepout [odb::dbBlockage_create $block $array_west [$core yMin] [$core xMax] [$core yMax]]
+set array_top [tcl::mathfunc::max {*}[lmap name $tiles { [[$block findInst $name] getBBox] yMax }]]
+set keepout [odb::dbBlockage_create $block $array_west [$core yMin] [$core xMax] $array_top]
 $keepout setSoft
 
 # keep-outs and taps

@@ -51,20 +51,30 @@ foreach inst [$block getInsts] {
     lappend turn_members [list $span $inst $followers]
 }
 
-# slots in rows outwards from the middle channel, each row filled from the array's side
-set slot_width [expr {round(1.6 * $dbu)}]
+# Slots in rows outwards from the middle channel, each row filled from the array's side. The slots
+# sit on the site and row grid in the rows' own orientation, so the cells stay fixed to the end:
+# when they were legalized with the rest, repair buffers in the full strip pushed some of them
+# into the channel between tiles 6 and 7.
+set site [expr {round($site_width * $dbu)}]
+set slot_width [expr {$site * int(ceil(1.6 / $site_width))}]
 set row_pitch [expr {round($row_height * $dbu)}]
-set first_x [expr {$array_east + round(([lindex $macro_halo 0] + 0.5) * $dbu)}]
-set per_row [expr {max(1, ([$core xMax] - $first_x) / $slot_width)}]
+set first_x [expr {[$core xMin] + $site * int(ceil(double($array_east + round(([lindex $macro_halo 0] + 0.5) * $dbu) - [$core xMin]) / $site))}]
+set per_row [expr {max(1, ([$core xMax] - round(0.5 * $dbu) - $first_x) / $slot_width)}]
+set middle_row [expr {round(double($turn_middle - [$core yMin]) / $row_pitch)}]
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
 set turn_cells {}
 set slot 0
 foreach member [lsort -real -decreasing -index 0 $turn_members] {
     lassign $member span inst followers
     set row [expr {$slot / $per_row}]
-    set offset [expr {($row + 1) / 2 * $row_pitch * ($row % 2 ? 1 : -1)}]
+    set y [expr {[$core yMin] + ($middle_row + ($row + 1) / 2 * ($row % 2 ? 1 : -1)) * $row_pitch}]
     set x [expr {$first_x + ($slot % $per_row) * $slot_width}]
     foreach cell [concat [list $inst] $followers] {
-        $cell setLocation $x [expr {$turn_middle + $offset}]
+        $cell setOrient [dict get $row_orient $y]
+        $cell setLocation $x $y
         $cell setPlacementStatus FIRM
         lappend turn_cells $cell
         incr x [[$cell getMaster] getWidth]
@@ -228,11 +238,23 @@ write_def $output_dir/3_1_gpl.def
 write_verilog $output_dir/3_1_gpl.v
 check_constraints $output_dir/reports/3_1_check_setup.rpt
 
-foreach cell [concat $reset_cells $turn_cells] { $cell setPlacementStatus PLACED }
+foreach cell $reset_cells { $cell setPlacementStatus PLACED }
 
 # buffers at the ports, electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Later repair may merge a port buffer into the logic behind it, which would leave the port on a
+# gate, so the port buffers are kept as placed here.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 repair_design -max_wire_length $max_wire_length
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
@@ -241,6 +263,8 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_timing -setup -setup_margin $setup_margin
 
 set_placement_padding -global -left 1 -right 1
+# the turnaround's cells are packed in fixed slots and keep no sites free between them
+set_placement_padding -instances [get_cells [lmap cell $turn_cells { $cell getName }]] -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

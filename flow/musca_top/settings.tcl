@@ -12,9 +12,15 @@ set channel_limit 10.0
 set sram_channel 10.0
 set link_strip 10.0
 set turn_strip 12.0
-# gap between two stacked SRAMs, so that the pins next to their shared edge can be reached on M4
-set sram_stack_gap 0.54
-set north_strip 4.32
+# Gap between two stacked SRAMs. At 0.54 um the pins next to the shared edge could be reached, but
+# the global router ran one track over where the column's east-west wires squeeze between the
+# banks, so the gap is eight rows.
+set sram_stack_gap 3.24
+# The north band above row A holds the port buffers, the clock root and the logic near the north
+# ports. Its height brings the die to about 3.1:1, inside the slot of 2.85 to 3.15 that the chip
+# floorplan gives the block, since the column cannot narrow below its four SRAM stacks.
+set north_strip 20.52
+set aspect_band {2.85 3.15}
 set track_pitch 0.048
 set track_offset 0.012
 set place_site asap7sc7p5t
@@ -77,6 +83,12 @@ set insertion_limit 595
 set skew_limit 100
 # an SRAM clocked later than this after the registers' mean moves up one level of the tree (ps)
 set sram_clock_late 15
+# a branch of port registers moves up one level of the tree when it is this much after their mean on average (ps)
+set port_clock_late 35
+# the tile's own insertion from its clock pin to its flops at SS, from the tile's clock tree report (ps)
+set tile_flop_insertion 166
+# the turnaround's branch moves up one level when its flops are this much after the tiles' flops (ps)
+set turn_clock_late 15
 
 # timing repair after the tree
 set hold_margin 15
@@ -85,7 +97,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # routing
 # Held-back capacity as in the tile, where M4 carries the link and needs less held back than M2 and M3.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set route_adjustments {M2 0.20 M3 0.15 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 # Each threshold flavour has its own implant, so every flavour needs its own fillers.
 set fill_cells {}
 foreach vt {R L SL} {
