@@ -159,9 +159,12 @@ include tools/top.mk
 include signoff/checks/checks.mk
 
 # simulations of the project's own
-.PHONY: reset-xcheck scan-shift-tile scan-shift-top ci signoff
+.PHONY: reset-xcheck link-latency scan-shift-tile scan-shift-top ci signoff
 reset-xcheck:
 	BUILD=$(BUILD)/reset_xcheck tests/reset_xcheck/run.sh
+
+link-latency:
+	BUILD=$(BUILD)/link_latency tests/link_latency/run.sh
 
 scan-shift-tile: $(TILE_DIR)/6_final.odb
 	BUILD=$(BUILD)/scan_shift/$(TILE) tests/scan_shift/run.sh $(TILE_DIR)/6_final.v $(TILE) 2
@@ -177,7 +180,7 @@ CI_CORES ?= 12
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TOP)
 	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TILE)
-	$(MAKE) ci-tile reset-xcheck
+	$(MAKE) ci-tile reset-xcheck link-latency
 	$(MAKE) views-tile synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(TOP).early
 
@@ -186,7 +189,7 @@ ci:
 signoff: tile top
 	signoff run signoff/$(TILE).toml
 	signoff run signoff/$(TOP).toml
-	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck
+	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck link-latency
 
 # pictures for the documents, made from the routed layouts
 doc-pictures: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
