@@ -74,12 +74,12 @@ check-utilization:
 	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SETTINGS=flow/$(TOP)/settings.tcl TILE_LEF=$(CHECK_TILE_LEF) \
 		$(PNR) flow/checks/check_top.tcl
 
-# Activity comes from the RTL workload, mapped onto the routed tile's registers, and power is taken
-# at TT as sign-off takes it.
+# Activity comes from the RTL workload, mapped onto the routed top's and every tile's registers, and
+# power is taken flat at TT as sign-off takes it.
 check-idle-power:
-	SIM="$(SIM)" PNR="$(PNR)" OUT=$(CHECKS)/power TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-		TILE_SPEF=$(call check_tile_spef,tt) TILE_SDC=$(TILE_SDC) CHECK_CORNER=tt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
-		signoff/checks/idle_power.sh
+	SIM="$(SIM)" PNR="$(PNR)" OUT=$(CHECKS)/power_top TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		TOP_SPEF=$(call check_top_spef,tt) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(call check_tile_spef,tt) \
+		TOP_SDC=$(TOP_SDC) CHECK_CORNER=tt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) signoff/checks/idle_power.sh
 
 check-tile-current:
 	$(foreach net,$(SUPPLY_NETS),python3 signoff/checks/tile_current.py $(CHECK_IR_DIR)/$(net).current.csv \

@@ -1,9 +1,9 @@
 #!/bin/sh
-# Idle against full-load power of the routed tile, from the RTL workload's activity.
-# Run from the project root by make, which gives SIM, PNR, the tile's netlist and SPEF, and OUT.
+# Idle against full-load standard-cell power of the whole engine, from the RTL workload's activity.
+# Run from the project root by make, which gives SIM, PNR, both netlists and SPEFs, the top's SDC and OUT.
 set -e
-: "${SIM:?}" "${PNR:?}" "${TILE_NETLIST:?}" "${TILE_SPEF:?}" "${OUT:?}"
-mkdir -p "$OUT/models"
+: "${SIM:?}" "${PNR:?}" "${TOP_NETLIST:?}" "${TOP_SPEF:?}" "${TILE_NETLIST:?}" "${TILE_SPEF:?}" "${TOP_SDC:?}" "${OUT:?}"
+mkdir -p "$OUT/models" "$OUT/activity"
 
 # The kit's clock gate model has timing checks only, and its fakeram ORs a write into the old
 # word, so plain models stand in for both.
@@ -34,20 +34,29 @@ design=${DESIGN_JSON:-designs/musca_top.json}
   ls "$OUT"/models/*.v
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design"
-  echo signoff/checks/tile_dump.sv
 } > "$OUT/files.f"
 
-# workload on the RTL, tile 0 dumped; the dump is about 200 MB and is deleted once read
-$SIM -f "$OUT/files.f" --top musca_tb --top musca_tile_dump +vcd_arrays +test=workload +seed=1 \
-  +tile_vcd="$OUT/tile.vcd" > "$OUT/sim.log" 2>&1 || true
-grep -q "BENCH PASS" "$OUT/sim.log" || { tail -5 "$OUT/sim.log"; echo "FAIL the workload did not pass"; exit 1; }
+# windows of the workload
+$SIM -f "$OUT/files.f" --top musca_tb +test=workload +seed=1 > "$OUT/windows.log" 2>&1 || true
+grep -q "BENCH PASS" "$OUT/windows.log" || { tail -5 "$OUT/windows.log"; echo "FAIL the workload did not pass"; exit 1; }
+windows=$(sed -n 's/^FIGURE \(\(load\|idle\)_\(start\|end\)_ns\) \([0-9.]*\)$/+\1=\4/p' "$OUT/windows.log" | tr '\n' ' ')
+
+# The same run again with the engine dumped in those windows only. It must place the windows where
+# the first run did, since the dump is switched by time. The dump is about 900 MB and is deleted once read.
+echo signoff/checks/engine_dump.sv >> "$OUT/files.f"
+$SIM -f "$OUT/files.f" --top musca_tb --top musca_engine_dump +vcd_arrays +test=workload +seed=1 \
+  +engine_vcd="$OUT/engine.vcd" $windows > "$OUT/sim.log" 2>&1 || true
+grep -q "BENCH PASS" "$OUT/sim.log" || { tail -5 "$OUT/sim.log"; echo "FAIL the dumped workload did not pass"; exit 1; }
+grep '_ns ' "$OUT/windows.log" > "$OUT/windows.txt"
+grep '_ns ' "$OUT/sim.log" | cmp -s - "$OUT/windows.txt" || { echo "FAIL the dumped run moved the windows"; exit 1; }
 status=0
-python3 signoff/checks/tile_activity.py "$OUT/sim.log" "$OUT/tile.vcd" "musca_tb.dut.u_tile[0].u_tile" 0.9042 \
-  "$TILE_NETLIST" "$OUT/activity.txt" || status=$?
-rm -f "$OUT/tile.vcd"
+python3 signoff/checks/engine_activity.py "$OUT/sim.log" "$OUT/engine.vcd" musca_tb.dut 0.9042 \
+  "$TOP_NETLIST" "$TILE_NETLIST" "$OUT/activity" || status=$?
+rm -f "$OUT/engine.vcd"
 [ $status -eq 0 ]
 
-TILE_ACTIVITY="$OUT/activity.txt" TILE_NETLIST="$TILE_NETLIST" TILE_SPEF="$TILE_SPEF" \
-  $PNR signoff/checks/idle_power.tcl > "$OUT/power.log" 2>&1 || status=$?
+ACTIVITY_DIR="$OUT/activity" TOP_NETLIST="$TOP_NETLIST" TOP_SPEF="$TOP_SPEF" TILE_NETLIST="$TILE_NETLIST" \
+  TILE_SPEF="$TILE_SPEF" TOP_SDC="$TOP_SDC" $PNR signoff/checks/idle_power.tcl > "$OUT/power.log" 2>&1 || status=$?
 grep -E '^(FIGURE|FAIL|idle_power)' "$OUT/power.log"
+[ $status -eq 0 ] || tail -5 "$OUT/power.log"
 exit $status

@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
-"""Activity of a tile netlist's registers and inputs, taken from the RTL dump of the workload.
+"""Activity of the routed top's and tiles' registers and inputs, taken from the RTL dump of the workload.
 
-Usage: tile_activity.py SIM.log TILE.vcd SCOPE PERIOD_NS NETLIST.v OUT.txt
-SIM.log holds the bench's FIGURE lines of the load and idle windows. OUT.txt gets one line a
-register or input port: its name, then toggles a clock period and duty under load and in idle.
+Usage: engine_activity.py SIM.log ENGINE.vcd SCOPE PERIOD_NS TOP.v TILE.v OUT_DIR
+SIM.log holds the bench's FIGURE lines of the load and idle windows, and SCOPE is the top's instance
+in the dump. OUT_DIR gets top.txt and tile_0.txt to tile_15.txt, with one line a register or input
+port: its name in that netlist, then toggles a clock period and duty under load and in idle.
 A register is found in the dump by its name without the synthesis suffix ($_DFF_P_ and the like).
 Where synthesis flattened an array, so that its bit names differ from the dump's, the register
 gets the mean of that array's bits.
 """
 
+import multiprocessing
+import os
 import re
 import sys
 
 SCALE = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+TILES = 16
+WORKERS = 4
 
 
 def windows(log):
@@ -31,11 +36,7 @@ class Signal:
         self.high = [[0.0] * width, [0.0] * width]
 
 
-def main():
-    if len(sys.argv) != 7:
-        raise SystemExit(__doc__)
-    spans = windows(sys.argv[1])
-    scope_path, period = sys.argv[3].split("."), float(sys.argv[4])
+def read_dump(path, scope_path, spans, wanted):
     signals = {}
     scope = []
     unit = 1.0
@@ -53,7 +54,7 @@ def main():
         for bit in bits:
             signal.since[bit] = time
 
-    with open(sys.argv[2]) as dump:
+    with open(path) as dump:
         for line in dump:
             words = line.split()
             if not words:
@@ -68,18 +69,21 @@ def main():
                 scope.pop()
             elif words[0] == "$var" and scope[:len(scope_path)] == scope_path:
                 width, code, name = int(words[2]), words[3], words[4]
-                path = ".".join(scope[len(scope_path):] + [name])
+                path_name = ".".join(scope[len(scope_path):] + [name])
+                if not wanted(path_name):
+                    continue
                 if code in signals:
-                    signals[code].names.append(path)
+                    signals[code].names.append(path_name)
                 else:
-                    signals[code] = Signal(path, width)
+                    signals[code] = Signal(path_name, width)
             elif words[0] == "$enddefinitions":
                 break
         if not signals:
-            raise SystemExit(f"FAIL {sys.argv[2]}: nothing under {sys.argv[3]}")
+            raise SystemExit(f"FAIL {path}: nothing wanted under {'.'.join(scope_path)}")
 
         # Bits are followed only inside the windows. Each window is closed on every bit when the
-        # dump passes its end, so that changes between the windows count for neither.
+        # dump passes its end, so that changes between the windows count for neither. The x values
+        # that $dumpoff writes fall outside the windows and read as 0.
         inside = False
         closed = [False, False]
         to_zero = str.maketrans("xzXZ", "0000")
@@ -116,7 +120,7 @@ def main():
                 settle(signal, positions, signal.value, now)
             signal.value = value
         if not all(closed):
-            raise SystemExit(f"FAIL {sys.argv[2]}: the dump ends before the idle window does")
+            raise SystemExit(f"FAIL {path}: the dump ends before the idle window does")
 
     bits = {}
     for signal in signals.values():
@@ -126,34 +130,97 @@ def main():
                 fields += [signal.toggles[index][bit] * period / (end - start), signal.high[index][bit] / (end - start)]
             for name in signal.names:
                 bits[name if signal.width == 1 else f"{name}[{bit}]"] = fields
+    return bits
 
-    netlist = open(sys.argv[5]).read()
+
+def netlist_names(path):
+    netlist = open(path).read()
     registers = re.findall(r"^\s*\w+\s+\\(\S+?\$_\S+)\s", netlist, re.M)
     ports = []
     for width, name in re.findall(r"^\s*input\s+(?:\[(\d+):0\]\s+)?(\w+);", netlist, re.M):
         ports += [name] if not width else [f"{name}[{bit}]" for bit in range(int(width) + 1)]
+    return registers, ports
+
+
+def write_activity(path, label, prefix, registers, ports, bits, arrays):
     exact = mean = 0
     missing = []
-    with open(sys.argv[6], "w") as out:
+    with open(path, "w") as out:
         for name in ports + registers:
-            rtl = name.split("$_")[0]
+            rtl = prefix + name.split("$_")[0]
             if rtl in bits:
                 fields = bits[rtl]
                 exact += 1
             else:
                 array = re.sub(r"\[\d+\]$", "", rtl) + "["
-                group = [value for key, value in bits.items() if key.startswith(array)]
+                group = arrays.get(array)
                 if not group or array == rtl + "[":
                     missing.append(name)
                     continue
                 fields = [sum(column) / len(group) for column in zip(*group)]
                 mean += 1
             out.write(name + " " + " ".join(f"{value:.6g}" for value in fields) + "\n")
-    print(f"tile_activity: {len(registers)} registers and {len(ports)} input bits; {exact} found by name, "
+    print(f"engine_activity: {label}: {len(registers)} registers and {len(ports)} input bits; {exact} found by name, "
           f"{mean} by the mean of their array, {len(missing)} not found")
     for name in missing[:10]:
-        print("FAIL not in the dump:", name)
-    if missing or not registers:
+        print(f"FAIL {label}: not in the dump: {name}")
+    return not missing and registers
+
+
+def stems(name):
+    """The name and what is left of it as trailing indices are taken off one by one."""
+    found = [name]
+    while found[-1].endswith("]") and "[" in found[-1]:
+        found.append(found[-1][:found[-1].rindex("[")])
+    return found
+
+
+def run(jobs):
+    """Reads the dump for some of the netlists and writes their activity files."""
+    stem_set = set()
+    for label, prefix, registers, ports, path in jobs:
+        for name in ports + registers:
+            stem_set.update(stems(prefix + name.split("$_")[0]))
+
+    def wanted(name):
+        return any(stem in stem_set for stem in stems(name))
+
+    # A worker that exits would leave the pool waiting for its result, so its fault is returned.
+    try:
+        bits = read_dump(dump_path, scope_path, spans, wanted)
+    except (SystemExit, OSError) as fault:
+        print(fault if isinstance(fault, SystemExit) else f"FAIL {fault.filename}: {fault.strerror}", flush=True)
+        return False
+    arrays = {}
+    for name, fields in bits.items():
+        for stem in stems(name)[1:]:
+            arrays.setdefault(stem + "[", []).append(fields)
+    good = True
+    for label, prefix, registers, ports, path in jobs:
+        good &= bool(write_activity(path, label, prefix, registers, ports, bits, arrays))
+    sys.stdout.flush()
+    return good
+
+
+def main():
+    global spans, period, dump_path, scope_path
+    if len(sys.argv) != 8:
+        raise SystemExit(__doc__)
+    spans = windows(sys.argv[1])
+    dump_path, scope_path, period = sys.argv[2], sys.argv[3].split("."), float(sys.argv[4])
+    out_dir = sys.argv[7]
+
+    registers, ports = netlist_names(sys.argv[5])
+    registers = [name for name in registers if not name.startswith("u_tile[")]
+    jobs = [("top", "", registers, ports, os.path.join(out_dir, "top.txt"))]
+    registers, ports = netlist_names(sys.argv[6])
+    for tile in range(TILES):
+        jobs.append((f"tile {tile}", f"u_tile[{tile}].u_tile.", registers, ports, os.path.join(out_dir, f"tile_{tile}.txt")))
+
+    # The dump is read once by each worker, which follows only the signals of its own netlists.
+    with multiprocessing.Pool(WORKERS) as pool:
+        results = pool.map(run, [jobs[worker::WORKERS] for worker in range(WORKERS)])
+    if not all(results):
         sys.exit(1)
 
 
