@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements alone, working concrete cases through it and recomputing its
-budgets. A second reading of the plan added cases C1 to C5. Each row gives the
+budgets. A second reading of the plan added cases C1 to C5. When the lane
+count went to six and the channel Gram unit was rescheduled, a third reading
+of the changed specification alone, with the reference model, added cases S1
+to S5. Each row gives the
 failing case, its severity, the fix now in the specification (or why there is
 none), and the test or run that covers it. Runs are the testbench's runs by
 their plusargs (``test=NAME``); "flat timing" is the project's timing of the
@@ -183,3 +186,70 @@ whole hierarchy.
      - One staging word with four lane flags for each of the four words of a
        subband. A word is written only when all four lanes have arrived.
      - ``test=workload`` (digest), every report
+   * - S1
+     - The specification said the next noise scales become current when tone
+       0 of a pass enters the codebook Gram unit. Tone 255 of the previous
+       pass is still in the lanes then (19 cycles a tone), so with new scales
+       written between two back-to-back reports, its last terms would take
+       the new scales. In the model, terms 108 to 111 of tone 255 at the new
+       scales change one of the 16 subband-15 results of pass 3.
+     - serious as written
+     - The RTL already loads the scales when tone 0 reaches the lanes. The
+       specification now says so, and that both the hypothesis and the
+       scales travel with the tone.
+     - ``test=config`` (noise scales change between reports 2 and 3)
+   * - S2
+     - The packed diagonal term in the imaginary path reaches ``2^25 + 128``
+       (a port at -2048 - 2048j on all four antennas), beyond any true
+       imaginary part. A 26-bit accumulator, or a missing upper clamp, gives
+       ``R11`` = -131,072 instead of 131,071, and the tone's MI drops to 0.
+     - serious if built narrow
+     - Products 24 bits and sums 27 bits signed in both paths, with the
+       upper clamp of ``sat_18``, stated in the Channel Gram unit entry. The
+       imaginary path adds in slots 0 and 1.
+     - ``test=framing`` (its corner report of full-scale samples moves its
+       digest under each of the three faults)
+   * - S3
+     - The outline table of the specification still gave the five-lane tile
+       and the 3.38:1 top.
+     - minor
+     - Both outlines rebuilt at six lanes and frozen, with die-area goals.
+     - tile and top layout runs, ``make check-top``
+   * - S4
+     - The reference model defaulted to four lanes, so a run without
+       ``--lanes`` gave another digest and an ID register of 0x4D435104.
+     - minor
+     - The model defaults to six lanes. The case generators read the lane
+       count from the package.
+     - the model's own tests (ID register against ``LANES``)
+   * - S5
+     - "Pass 3 during the next report's pass 0" read as if the last report
+       before an idle period were never selected.
+     - minor
+     - The selector reads a pass once its 64 words are written, whether or
+       not another report follows. The text now says so.
+     - ``test=held``, ``test=workload`` (every report is checked, the last
+       one included)
+
+The third reading also checked the Gram schedule term by term (every term
+once, in link order, with the model's signs), the reuse of the tone register
+and the accumulators by the next tone, the pass word's place against the
+21-cycle done latency, the fold schedule of the accumulators at six lanes
+(QPSK at cycles 3 to 8, 16QAM 8 to 13, 64QAM 19 to 24, each reloaded 11, 8 and
+3 cycles later), the result slots, the collector and selector order, a held
+report stream and the curve-write bound of 17 cycles, and found no fault
+there. It could not confirm two suspicions, which the testbenches answer: the
+tile's codebook Gram unit must take a tone every 19 cycles (the tile testbench
+sends tones 19 cycles apart and checks every result), and the subband-15
+result must be packed before the next tone's QPSK fold (checked by the same
+runs).
+
+A four-state simulation of the top (the project's own reset and link checks)
+shows the curve store read with an unknown upper address in each read phase.
+We traced it to the kit's SRAM model, which merges a write into the old word
+(``wd_in | mem[addr_in]``), so a result word written over unknown contents
+reads back partly unknown, and the winner's subband values with it. The
+sign-off command corrects that model, and its testbench and gate-level runs
+pass from random and all-ones starts, so it is a model artifact and not a
+design fault. The project's four-state checks judge only control outputs and
+link words, which it does not reach.

@@ -3,51 +3,57 @@ Floorplan of musca_top
 
 The top is a tile array of two rows of eight ``musca_tile`` macros, with a
 control column on its west side that holds the eight SRAMs and the top's own
-logic. The link enters tile 0 at the west end of the north row (row A), runs
-east through tiles 0 to 7, turns down at the east end through the turnaround
-register ``u_turn`` into tile 8, runs west through row B and leaves tile 15
-beside the column again, so the head and tail registers sit next to each
-other. The scripts in ``flow/musca_top`` take every size from the LEF views, so
-a new tile outline moves the numbers but not the plan. The figures below are for the tile at five lanes, 58.698 x 86.94 um.
+logic, and a north band above the array. The link enters tile 0 at the west
+end of the north row (row A), runs east through tiles 0 to 7, turns down at
+the east end through the turnaround register ``u_turn`` into tile 8, runs west
+through row B and leaves tile 15 beside the column again, so the head and
+tail registers sit next to each other. The scripts in ``flow/musca_top`` take
+every size from the LEF views, so a new tile outline moves the numbers but
+not the plan. The figures below are for the six-lane tile, 61.236 x 90.72 um.
 
 Sizes
 -----
 
 Every tile pin must land on a routing track of the top, so the tile pitch is
 rounded up to a whole number of M4 and M5 tracks (0.048 um). With an 8 um
-channel, the pitch is 58.698 + 8 = 66.698 um, rounded up to 66.72 um. Row A
+channel, the pitch is 61.236 + 8 = 69.236 um, rounded up to 69.264 um. Row A
 stands in R0 and row B in R180. Rotating a tile by 180 degrees moves each pin
 to ``origin + size - offset``, so the macro script moves each tile by less
 than one track until ``link_in[0]`` and ``clk`` are on track. It then checks
 that every one of the 351 bits leaves one tile and enters the next on the same
-M4 track, and stops if a bit does not. The snapping leaves the middle channel
-at 7.992 um and the channels in a row at 8.022 um.
+M4 track, and stops if a bit does not.
 
 ===========================  =================  ==========================================
 item                         size (um)          derivation
 ===========================  =================  ==========================================
-tile                         58.698 x 86.94     the tile's LEF view
-channel between tiles        8.022              8 um rounded up to the track grid
-tile array                   525.738 x 181.88   8 x 58.698 + 7 x 8.022, 2 x 86.94 + 8
+tile                         61.236 x 90.72     the tile's LEF view
+channel between tiles        8.028 to 8.040     8 um rounded up to the track grid
+tile array                   546.084 x 189.44   7 x 69.264 + 61.236, 2 x 90.72 + 8
 SRAM column                  86.88              4 x 16.72 + 2 x 10 (two logic channels)
 link strip                   10.0               head and tail registers, west of tiles 0 and 15
 control column               96.88              SRAM column and link strip
-turn strip                   12.044             ``u_turn`` and the 351 link wires turning down
-north strip                  4.32               port buffers and the clock root
-core                         634.662 x 186.3    rounded to the site (0.054) and row (0.27)
-die                          636.822 x 188.46   core plus 1.08 on each side
+turn strip                   12.0               ``u_turn`` and the 351 link wires turning down
+north band                   20.52              port logic, port buffers and the clock root
+core                         654.966 x 210.06   rounded to the site (0.054) and row (0.27)
+die                          657.126 x 212.22   core plus 1.08 on each side
 ===========================  =================  ==========================================
 
-The die is 3.38:1. Its height is fixed by the two tile rows and the middle
-channel. At 3:1 the die would be 565 um wide, which leaves about 40 um west of
-the array, and the eight SRAMs need 86.88 um there even when stacked two high
-(each is 84 um tall, so a third one does not fit in the 186 um core). We
-therefore keep the narrowest column that holds the SRAMs with their pin
-channels and accept 3.38:1 rather than add area. The 351 turning wires need
-8.4 um on two vertical layers (176 x 0.048 um on M5 and 175 x 0.036 um on
-M3). At 10 um, the global router ran one or two tracks over its adjusted
-capacity just above the turnaround register, where all 351 wires from tile 7
-come down to their flops, so the turn strip is 12 um wide.
+The die is 657.126 x 212.22 um (139,455 um2), 3.10:1, and the tile is
+61.236 x 90.72 um (5,555 um2). Both outlines are frozen with the six-lane RTL
+and held as goals on the die area in ``signoff/``.
+
+The chip floorplan gives the block a slot of about 3:1, read as 2.85 to 3.15.
+The width is fixed by the array, the column and the turn strip. The column
+cannot narrow: the seven tall SRAMs (84 um) fit only two to a stack in a core
+of about 200 um, so they need four stacks, and each pin edge needs a logic
+channel. Without the band the die would be 657.1 x 196.0 um, 3.35:1. The
+band makes up the height. It holds the logic near the north ports (register
+block, formatter and port buffers), which would otherwise pack into the two
+channels between the stacks, and it shortened the placed wire by 12%
+(``runs/musca_top_aspect.rst``). The 351 turning wires need 8.4 um on two
+vertical layers (176 x 0.048 um on M5 and 175 x 0.036 um on M3). At 10 um the
+global router ran over its adjusted capacity just above the turnaround
+register, so the turn strip is 12 um wide.
 
 The turnaround register
 -----------------------
@@ -59,11 +65,14 @@ midpoint of the two is the middle channel for every bit. The placement script
 therefore packs the 351 flops of ``u_turn``, each with the inverter behind its
 ``QN``, into the turn strip around the height of the middle channel, six to a
 row. The bits whose pins lie furthest from the channel get the rows nearest
-it, so the longest turn (about 180 um, from the top of tile 7 to the bottom of
-tile 8) is cut into two halves of about 90 um. The cells stay fixed through
-global placement and are then legalized with the rest. The cells take 60 rows
-(16 um) around the channel, and on the routed top the longest pin-to-pin
-distance is 90.0 um from tile 7 and 90.3 um to tile 8.
+it, so the longest turn (about 190 um, from the top of tile 7 to the bottom of
+tile 8) is cut into two halves of about 95 um. The slots lie on the site and
+row grid in each row's orientation, 30 sites wide, and the cells stay fixed
+from then on. When they were legalized with the rest, the repair buffers that
+placement puts in the full strip pushed some of them into the channel between
+tiles 6 and 7, 65 um from their pins. The cells take 60 rows (16 um) around
+the channel, and the longest pin-to-pin distance of the placed top is
+100.5 um.
 
 The SRAM column
 ---------------
@@ -83,18 +92,20 @@ x = 71.24, south and north  u_est_ram 2, 5  R0     second logic channel
 
 The estimate stacks are two SRAMs high (168.5 um), so bank 0 (``u_est_ram`` 0
 to 2) is the lower row and bank 1 (3 to 5) the upper one, and each bank is read
-whole at one address. The two SRAMs of a stack stand about 0.53 um apart,
-because when they abutted, the router could not reach the pin next to their
-shared edge without an M4 spacing fault against the other SRAM. The result and
-curve stores, one above the other with the same gap, sit in the north-west under
-the register and report pins, and leave the west edge below y = 61 um free for
-the estimate pins and the ingress. With the real tile height, the band above
-the estimate stacks is only 17.7 um high (the plan had about 50 um), so most of
-the top's logic sits in the two logic channels, the link strip and the band.
+whole at one address. The two SRAMs of a stack stand 3.24 um apart, and the
+gap is kept free of logic by a soft keep-out. It is the only way on M2 to M4
+across the stacks, which the write data from the ingress and the read data to
+the Gram unit take between the two logic channels. At 0.54 um the global
+router ran one to four tracks over there, at the stacks' pin edges. The result
+and curve stores, one above the other with the same gap, sit in the north-west
+under the register and report pins, and leave the west edge below them free
+for the estimate pins and the ingress. Above the estimate stacks, the north
+band gives the column about 40 um of rows.
 
 Rows stop 1.08 um beside and 0.54 um above and below every macro, which keeps
 the pins of the SRAMs and tiles reachable, and every remaining row piece ends
-in a tap cell. A soft keep-out covers the array and the turn strip. Without
+in a tap cell. A soft keep-out covers the array and the turn strip up to the
+top of row A, and leaves the north band open. Without
 it, the global placer spread the column's logic over the tile channels and the
 turn strip, and paths inside the Gram unit crossed 500 um. The legalizer may
 still put repeaters and the clock tree's buffers there.
@@ -201,6 +212,23 @@ and moves its buffer up the tree one level at a time (at most three) while it
 is more than 15 ps late. A level is worth about 40 ps, so the SRAMs end 35 ps
 before to 19 ps after the registers' mean. ``clk_cfg`` clocks only the
 register port's own side in the north-west and gets an ordinary tree.
+
+Sign-off holds the registers on port paths to within 5% of the period (45.2
+ps) of their mean arrival. Most of the 485 such registers of ``clk`` are the
+estimate ingress's four slots of 96, each behind a clock gate of its own, and
+the builder balances a gated branch against the free ones only coarsely. At
+five lanes one slot's branch arrived 50.5 ps after the mean. The tree stage
+therefore measures the port registers by branch (the gate above them, else
+their leaf buffer) and moves a branch up the tree one level while its
+registers arrive on average more than 35 ps after the mean, at most twice. A
+level is worth about 40 ps, so a smaller limit would overshoot.
+
+The turnaround register talks only to tiles 7 and 8, so its branch is
+balanced to their flops, that is to their clock pins plus the tile's own
+insertion of 166 ps, and not to the column's registers. Its gate moves up the
+tree a level at a time, at most twice, while its flops arrive more than 15 ps
+after the tiles' flops. Before this step its flops came about 50 ps after
+them, which left the hop into tile 8 with 12.9 ps of setup in flat timing.
 
 The last stage of the tile reset pipeline is placed in the middle of the
 middle channel, so that its reset reaches every tile within the tile's 450 ps

@@ -430,8 +430,8 @@ on M4, bit ``i`` of both on the same track, spread along the edge. ``clk``,
 to the root clock gate. The tile routes on M1 to M5 and its supply pins are
 M5 straps.
 
-The top is a west control column and a tile array of two rows of eight with
-8 um channels. Row A (north) is in R0 and flows west to east; row B (south)
+The top is a west control column, a north band and a tile array of two rows
+of eight with 8 um channels. Row A (north) is in R0 and flows west to east; row B (south)
 is rotated 180 degrees, so it flows east to west and its south-edge pins also
 face the middle channel, where the clock, reset and scan distribution run. The
 link enters tile 0 at the west end of row A, turns at the east end through
@@ -439,25 +439,29 @@ the turnaround register, and leaves tile 15 at the west end of row B, next to th
 tail registers. The control column holds the ingress at the west edge, the
 estimate banks two SRAMs high with their pin edges facing logic channels, the
 Gram unit and sequencer next to the array, and the result store, curve store,
-selector, register block and formatter in the north-west near their ports. The
+selector, register block and formatter in the north-west and the north band,
+near their ports. The
 top routes on M1 to M7, its grid runs M6 over the tiles' M5 straps, and M7
 carries its supply pins.
 
 Outlines
 --------
 
-Both outlines come from the routed layouts. The tile's core was sized from
-1.2 times its synthesized area at 58% utilization and corrected once by 1.04
-after the first placement, and it routes at 57.7%. The top's height is set by
-the two tile rows and the middle channel, and its width by the array and the
-SRAM column, as the floorplan document derives.
+Both outlines are frozen with the six-lane RTL and held as goals on the die
+area in the sign-off configuration. The tile's core is sized from 1.2 times
+its synthesized cell area at 58% utilization and corrected once by 1.04 after
+the first placement, at 1.5:1 tall. The top's width is set by the SRAM
+column, the array and the turn strip, and its height by the two tile rows,
+the middle channel and a north band that brings the die into the 2.85 to
+3.15 slot that the chip floorplan gives the block, as the floorplan document
+derives.
 
-=========  ===================  ===================  ======
-level      die (um)             core (um)            aspect
-=========  ===================  ===================  ======
-tile       58.698 x 86.94       56.538 x 84.78       1.48:1
-top        636.822 x 188.46     634.662 x 186.3      3.38:1
-=========  ===================  ===================  ======
+=========  ===================  ===================  ===========  ======
+level      die (um)             core (um)            die (um2)    aspect
+=========  ===================  ===================  ===========  ======
+tile       61.236 x 90.72       59.076 x 88.56       5,555.3      1.48:1
+top        657.126 x 212.22     654.966 x 210.06     139,455.3    3.10:1
+=========  ===================  ===================  ===========  ======
 
 Clock tree and power
 --------------------

@@ -53,3 +53,9 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# The outline frozen with the six-lane RTL (61.236 x 90.72 um), held while the design closes.
+[[goal]]
+figure = "die_area_um2"
+min = 5554.8
+max = 5555.8

@@ -60,3 +60,9 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.cfg_rdata"]
 reason = "the read data register of the clk side stays unchanged while its acknowledge is up, and clk_cfg captures it when the synchronized acknowledge rises"
+
+# The outline frozen with the six-lane RTL (657.126 x 212.22 um), held while the design closes.
+[[goal]]
+figure = "die_area_um2"
+min = 139454.8
+max = 139455.8
