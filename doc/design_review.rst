@@ -253,3 +253,34 @@ sign-off command corrects that model, and its testbench and gate-level runs
 pass from random and all-ones starts, so it is a model artifact and not a
 design fault. The project's four-state checks judge only control outputs and
 link words, which it does not reach.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant run of the top draws 30 mutants over all modules and must
+catch 26. The draw at six lanes (commit 284edcb) catches 25 and leaves five
+survivors. None of them changes what the ports see under any input that the
+specification allows, so no test can catch them, and the design is not
+changed for them.
+
+* The second entry of a tile's result queue (``u_sums.held_valid[1]``) loses
+  its write. A tile finishes a result every 16 tones (304 cycles) and meets
+  a slot of its own every 16 cycles, so its queue never holds two results.
+* ``u_collector.owner[1]`` inverted swaps the labels of the collector's lane
+  flags (lanes 0 and 2, 1 and 3). The word select, the write address and the
+  staged data use ``owner[3:2]`` and the link directly, and a word is written
+  only when all four flags are set, which is the same with either labelling.
+* The turnaround register's result-valid bit loses its reset. While
+  ``rst_n`` is low its clock gate is open and it takes tile 7's result-valid
+  bit, which tile 7's own reset clears one cycle later, so from the second
+  reset cycle on it holds 0. Only a reset of one cycle would show the change,
+  and the specification asks for six.
+* The root clock gate of tile 5 held open, and the test enable of tile 6's
+  root gate inverted (open while ``scan_en`` is 0), let a sleeping tile's
+  clock run. The words into a sleeping tile are frozen, so its registers
+  take the values they already hold and nothing at the ports changes. The
+  specification's wake rule could be checked by counting the edges of each
+  tile's clock, but sign-off does not let a testbench reach inside the
+  design. The tile's own testbench does catch a tile whose root gate stays
+  open, because it drives ``link_in`` while the tile sleeps.
+
