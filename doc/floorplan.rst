@@ -244,19 +244,19 @@ timing is the figure that counts.
 ================================================  =========  ===============
 figure at SS, clock tree stage                    limit      placed top
 ================================================  =========  ===============
-insertion from ``clk`` to any tile clock pin      245 ps     228.9 to 230.4
-top's registers, late                                        441.3 to 469.7
-SRAM clock pins, late                                        417.2 to 470.6
-spread, late arrivals, tile insertion by Liberty  100 ps     104.5
+insertion from ``clk`` to any tile clock pin      245 ps     241.2 to 242.9
+top's registers, late                                        431.7 to 467.7
+SRAM clock pins, late                                        431.4 to 466.4
+spread, late arrivals, tile insertion by Liberty  100 ps     86.0
 ================================================  =========  ===============
 
 Flat timing of the routed top, with both levels extracted by sign-off, is the
-measurement:
+measurement (``make check-flat-timing``, build of commit 913721f):
 
 ================================================  =========  ===============
 figure at SS, flat timing                         limit      routed top
 ================================================  =========  ===============
-insertion from ``clk`` to any tile clock pin      245 ps     181.7
-insertion from ``clk`` to any flop in a tile      595 ps     354.2
-spread over tile flops and the top's registers    100 ps     73.6
+insertion from ``clk`` to any tile clock pin      245 ps     199.2
+insertion from ``clk`` to any flop in a tile      595 ps     376.9
+spread over tile flops and the top's registers    100 ps     66.2
 ================================================  =========  ===============

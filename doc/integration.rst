@@ -33,8 +33,8 @@ Clocks and resets
 
 ``clk`` (904.2 ps) and ``clk_cfg`` (4,069 ps) are asynchronous and enter on
 the north edge, ``clk`` above the middle of the tile array. The block's own
-tree from ``clk`` reaches the tile clock pins in about 180 ps and every flop
-within about 355 ps at SS (flat timing on the routed design), so the parent
+tree from ``clk`` reaches the tile clock pins in about 200 ps and every flop
+within about 380 ps at SS (flat timing on the routed design), so the parent
 tree sees one sink. ``rst_n`` and ``rst_cfg_n`` are synchronous to their own
 clocks, active low, and must be held for at least six ``clk`` cycles and two
 ``clk_cfg`` cycles. In scan shift both resets must be held high.

@@ -501,7 +501,7 @@ with the schedule above. A report then takes ``4 x 256 x 19`` = 19,456 cycles
 of tone issue, and ``report_cycles x lanes`` is about 116,800 against the goal
 of 118,000.
 
-The first synthesis at six lanes gives these counts:
+The synthesis of the six-lane RTL gives these counts:
 
 =========================  ======
 unit                       cells
@@ -516,10 +516,10 @@ root gate and glue         634
 tile                       18,083
 =========================  ======
 
-The top's own logic synthesizes to 16,528 cells with the tile as a black box,
-of which the channel Gram unit takes 6,658, the selector 3,365 and the
-sequencer and register block 1,090 each. The planned size is this measured
-design: 18,083 cells a tile, 16,528 in the top and 305,856 in all. The first
+The top's own logic synthesizes to 16,601 cells with the tile as a black box,
+of which the channel Gram unit takes 6,714, the selector 3,371, the sequencer
+1,092 and the register block 1,079. The planned size is this measured design:
+18,083 cells a tile, 16,601 in the top and 305,929 in all. The first
 plan's 384,000 counted 23,000 a tile and 16,000 in the top, and the tile is
 smaller because its lanes reduce to shifts and adds
 ahead of one noise product, and because the first plan counted some 4,000

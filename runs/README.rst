@@ -129,7 +129,7 @@ records beside this table give the paths, causes and fixes.
      - 0
      - 0 (deck: none beyond stock)
      - 20,671, 57.7%
-     - ``musca_tile_signoff.txt``
+     - ``musca_tile_signoff_five_lanes.txt``
    * - top, drop with the tiles' power
      - 175e3f3
      - sign-off power and IR
@@ -149,4 +149,65 @@ records beside this table give the paths, causes and fixes.
      - 10 (one track each)
      - 0 (deck: none beyond stock)
      - 27,193, 3,937.5 um2
+     - ``musca_top_signoff_five_lanes.txt``, ``flat_timing_five_lanes.txt``,
+       ``views_vs_flat_five_lanes.rst``
+   * - tile, six lanes, whole sign-off
+     - df0b001
+     - SIGNOFF PASS
+     - +11.7 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 21,970, 57.1%
+     - ``musca_tile_six_lanes.rst``, ``musca_tile_signoff.txt``
+   * - top, outline A (plan as at five lanes), six-lane tile
+     - before 284edcb
+     - placement
+     - +43.7 ps
+     - 0
+     -
+     -
+     -
+     - 3.35:1, 128,811 um2
+     - ``musca_top_aspect.rst``
+   * - top, outline B (north band)
+     - before 284edcb
+     - placement
+     - +56.5 ps
+     - 0
+     -
+     -
+     -
+     - 3.10:1, 139,455 um2
+     - ``musca_top_aspect.rst``
+   * - top, first six-lane route
+     - before 284edcb
+     - sign-off timing groups
+     - +33.8 ps
+     - 0
+     - +13.5 ps
+     - 4 (4 tracks)
+     - 0
+     - port skew 50.4 ps
+     - ``musca_top_closure.rst``
+   * - top, bank gap, fixed turn slots, branch balance
+     - 284edcb
+     - sign-off timing groups
+     - +34.8 ps
+     - 0
+     - +12.7 ps
+     - 0
+     - 0
+     - port skew 15.0 ps
+     - ``musca_top_closure.rst``
+   * - top, six lanes, whole sign-off
+     - 913721f
+     - SIGNOFF OPEN (mutants)
+     - +34.8 ps
+     - 0
+     - +12.7 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 27,193, 4,013.0 um2
      - ``musca_top_signoff.txt``, ``flat_timing.txt``, ``views_vs_flat.rst``

@@ -96,9 +96,11 @@ Views against flat timing
 -------------------------
 
 The comparison of the top timed on the tile's views against flat timing now
-agrees within 0.5 ps on every functional path, but the scan hops in shift
-still differ, by 33.7 to 38.6 ps at every tile. The offset is the same at
-every tile, so it is not the slew of the top's long wires. The views are
+agrees within 5.6 ps on every functional path, but the scan hops in shift
+still differ, by 36.7 to 43.7 ps with sign-off's extraction of the final
+build (33.7 to 38.6 ps with the flow's own parasitics a build earlier). The
+offset is nearly the same at every tile, so it is not the slew of the top's
+long wires. The views are
 written with ``scan_en`` free, so that one view serves both modes, and the
 scan flops' SI setup then comes from the cell's unconditioned arc. Flat
 timing in shift holds ``scan_en`` at 1 and takes the arcs conditioned on SE.
