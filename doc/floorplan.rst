@@ -40,7 +40,12 @@ die                          657.126 x 212.22   core plus 1.08 on each side
 
 The die is 657.126 x 212.22 um (139,455 um2), 3.10:1, and the tile is
 61.236 x 90.72 um (5,555 um2). Both outlines are frozen with the six-lane RTL
-and held as goals on the die area in ``signoff/``.
+and held as goals on the die area in ``signoff/``. The tile's core comes from
+its synthesized cell area of 2,434.2 um2, times 1.2 for scan, hold guards,
+the tree and repair, times the correction of 1.04 from the first placement,
+over 58%: 5,237.7 um2. At 1.5:1 that is 59.076 um wide (1,094 sites) and
+88.56 um tall (328 rows), and the die adds 1.08 um on each side. The top's
+outline follows from the tile as the table shows.
 
 The chip floorplan gives the block a slot of about 3:1, read as 2.85 to 3.15.
 The width is fixed by the array, the column and the turn strip. The column

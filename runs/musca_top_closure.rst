@@ -107,3 +107,29 @@ timing in shift holds ``scan_en`` at 1 and takes the arcs conditioned on SE.
 The views are the pessimistic side, with 3.1 ns of setup slack on these hops
 at SS, and sign-off takes one view a corner for both modes, so the item stays
 open.
+
+Static IR drop
+--------------
+
+Each tile now draws 10.83 mW in its own run (9.8 mW at five lanes), and the
+top's whole run measures 1.19% against 1.2% on VDD (1.17% on VSS). The worst
+points are the sixteen nodes where the analysis takes each tile's current,
+at the tile's centre, and the worst is tile 4 in row A. The top's own cells
+see at most 0.73%, and the cells around the tiles about 0.2%. So most of the
+drop lies between a tile's centre and the top's M6 straps that cross its M5
+straps, which is the tile's own frozen grid. Two changes to the top's M6 were
+tried on a copy of the build, with the tiles at their 10.83 mW:
+
+==================================  ==========  =================================
+M6 straps                           VDD drop    global route
+==================================  ==========  =================================
+0.576 um at 5.4 um (the build)      1.19%       no overflow
+0.864 um at 5.4 um                  1.13%       no overflow, setup +35.6 ps (flow)
+0.576 um at 2.7 um                  not run     13 gcell edges over capacity
+==================================  ==========  =================================
+
+The wider strap gains 0.06 points for a sixth more of M6 over the column's
+logic, and the denser one does not route, so the build keeps its grid. The
+margin of 0.01 points is thin. A larger one has to come from the tile's
+grid (more or wider M5 straps), which is frozen with the
+signed-off tile.
