@@ -258,7 +258,7 @@ Mutant survivors
 ----------------
 
 Sign-off's mutant run of the top draws 30 mutants over all modules and must
-catch 26. The draw at six lanes (commit 284edcb) catches 25 and leaves five
+catch 26. The draw at six lanes (whole run of commit 913721f) catches 25 and leaves five
 survivors. None of them changes what the ports see under any input that the
 specification allows, so no test can catch them, and the design is not
 changed for them.

@@ -100,13 +100,14 @@ agrees within 5.6 ps on every functional path, but the scan hops in shift
 still differ, by 36.7 to 43.7 ps with sign-off's extraction of the final
 build (33.7 to 38.6 ps with the flow's own parasitics a build earlier). The
 offset is nearly the same at every tile, so it is not the slew of the top's
-long wires. The views are
-written with ``scan_en`` free, so that one view serves both modes, and the
-scan flops' SI setup then comes from the cell's unconditioned arc. Flat
-timing in shift holds ``scan_en`` at 1 and takes the arcs conditioned on SE.
-The views are the pessimistic side, with 3.1 ns of setup slack on these hops
-at SS, and sign-off takes one view a corner for both modes, so the item stays
-open.
+long wires. The tile's timing model does not follow case analysis: a view
+written with the shift constraints (``scan_en`` at 1) came out identical,
+arc for arc, to the one written with ``scan_en`` free. Flat timing in shift
+holds ``scan_en`` at 1 and takes the scan flops' SI setup arcs that are
+conditioned on SE, and the views cannot. That is the likely cause, but we
+have not shown it arc by arc. The views are the pessimistic side, with 3.1
+ns of setup slack on these hops at SS, and sign-off takes one view a corner
+for both modes, so the item stays open.
 
 Static IR drop
 --------------
