@@ -1,6 +1,6 @@
 # Tool commands for the flow. Nothing outside this folder names a tool.
 
-THREADS ?= 6
+THREADS ?= 8
 
 # synthesis
 SYNTH_TOOL := gatesyn
