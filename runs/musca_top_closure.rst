@@ -100,14 +100,25 @@ agrees within 5.6 ps on every functional path, but the scan hops in shift
 still differ, by 36.7 to 43.7 ps with sign-off's extraction of the final
 build (33.7 to 38.6 ps with the flow's own parasitics a build earlier). The
 offset is nearly the same at every tile, so it is not the slew of the top's
-long wires. The tile's timing model does not follow case analysis: a view
-written with the shift constraints (``scan_en`` at 1) came out identical,
-arc for arc, to the one written with ``scan_en`` free. Flat timing in shift
-holds ``scan_en`` at 1 and takes the scan flops' SI setup arcs that are
-conditioned on SE, and the views cannot. That is the likely cause, but we
-have not shown it arc by arc. The views are the pessimistic side, with 3.1
-ns of setup slack on these hops at SS, and sign-off takes one view a corner
-for both modes, so the item stays open.
+long wires, and a view written with the shift constraints came out identical
+to the one written with ``scan_en`` free, so it is not the mode of the view
+either. The two sessions' reports of the same hop (``scan_in[2]`` into tile
+2, SS) show the cause:
+
+.. code-block:: text
+
+   flat    5000.0 5373.0 v input external delay   (reference u_tile[9] flop, 373.0 ps)
+           ...                                    slack 4163.8
+   views   5000.0 5413.6 v input external delay   (reference u_collector flop, 413.6 ps)
+           ...                                    slack 4120.1
+
+These hops start at the top's ``scan_in`` ports, whose budgets count from the
+mean clock arrival at the registers the timer sees. Flat timing sees the
+tiles' 43,504 flops as well and picks a reference 40.6 ps earlier than the
+views session, which sees only the top's registers, so the same path starts
+40.6 ps apart before any view is involved. The comparison needs one reference
+for both sessions. That is not done yet, so the item stays open. The views
+side is the pessimistic one, with 3.1 ns of setup slack on these hops at SS.
 
 Static IR drop
 --------------
