@@ -116,9 +116,23 @@ These hops start at the top's ``scan_in`` ports, whose budgets count from the
 mean clock arrival at the registers the timer sees. Flat timing sees the
 tiles' 43,504 flops as well and picks a reference 40.6 ps earlier than the
 views session, which sees only the top's registers, so the same path starts
-40.6 ps apart before any view is involved. The comparison needs one reference
-for both sessions. That is not done yet, so the item stays open. The views
-side is the pessimistic one, with 3.1 ns of setup slack on these hops at SS.
+40.6 ps apart before any view is involved.
+
+The comparison now puts paths that start at a port in rows of their own and
+compares slack plus the port's external arrival (setup) and slack minus it
+(hold), from which each session's reference drops out. The flat check still
+judges the true slacks. On the same build:
+
+=========================================  ==============  ==============
+largest difference, views against flat     before          after
+=========================================  ==============  ==============
+scan hops from the ports, setup, SS        43.7 ps         3.2 ps
+scan hops, hold, SS                        13.8 ps         13.0 ps
+any path, any mode and corner              43.7 ps         13.0 ps
+=========================================  ==============  ==============
+
+The check was seen to fail with one scan port row of the views table moved
+by 25 ps (28.2 ps, one fault).
 
 Static IR drop
 --------------

@@ -40,7 +40,7 @@ proc hop_of {port tile} {
     }
 }
 set slacks [boundary_slacks]
-write_slacks $::env(CHECK_SLACKS) $slacks
+write_slacks $::env(CHECK_SLACKS) [boundary_slacks 1]
 set worst {}
 dict for {key value} $slacks {
     lassign $key port tile

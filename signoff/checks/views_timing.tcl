@@ -13,5 +13,5 @@ read_spef $::env(TOP_SPEF)
 read_mode_constraints $::env(TOP_SDC) $mode
 read_spef $::env(TOP_SPEF)
 
-write_slacks $::env(CHECK_SLACKS) [boundary_slacks]
+write_slacks $::env(CHECK_SLACKS) [boundary_slacks 1]
 puts "views_timing $mode $corner: written to $::env(CHECK_SLACKS)"

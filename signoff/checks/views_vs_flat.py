@@ -3,11 +3,14 @@
 
 Usage: views_vs_flat.py LIMIT_PS TABLE FLAT_DIR VIEWS_DIR MODE_CORNER...
 Each MODE_CORNER (func_ss, say) names FLAT_DIR/func_ss.txt and VIEWS_DIR/func_ss.txt.
+Rows of paths that start at a port of the top compare slack plus the port's arrival (setup)
+and slack minus it (hold), since each session counts a port's budget from its own mean clock
+arrival.
 """
 
 import sys
 
-GROUPS = ["link hops", "turnaround", "head to tile 0", "tile 15 to tail", "scan hops", "tile resets"]
+GROUPS = ["link hops", "turnaround", "head to tile 0", "tile 15 to tail", "scan hops", "scan ports", "other ports", "tile resets"]
 
 
 def group_of(port, tile):
@@ -17,6 +20,8 @@ def group_of(port, tile):
         return "head to tile 0" if tile == 0 else "link hops"
     if port == "link_out":
         return "tile 15 to tail" if tile == 15 else "link hops"
+    if port.endswith("_port"):
+        return "scan ports" if port.startswith("scan") else "other ports"
     if port.startswith("scan"):
         return "scan hops"
     return "tile resets"
@@ -30,8 +35,9 @@ def read_slacks(path):
         for line in lines:
             port, tile, setup, hold = line.split()
             slacks[(port, int(tile))] = [None if value == "none" else float(value) for value in (setup, hold)]
-    if len(slacks) != 80:
-        raise SystemExit(f"FAIL {path}: {len(slacks)} boundaries, not 80")
+    boundaries = [key for key in slacks if not key[0].endswith("_port")]
+    if len(boundaries) != 80:
+        raise SystemExit(f"FAIL {path}: {len(boundaries)} boundaries, not 80")
     return slacks
 
 
@@ -57,9 +63,13 @@ def main():
         views = read_slacks(f"{views_dir}/{session}.txt")
         for group in GROUPS:
             # scan_en holds the scan muxes in func, where the views rightly have no scan checks
-            if group == "scan hops" and mode == "func":
+            if group in ("scan hops", "scan ports") and mode == "func":
                 continue
             keys = [key for key in flat if group_of(*key) == group]
+            # Port rows hold slack plus or minus the port's arrival, which exist only where a path
+            # through a tile starts at a port of the top.
+            if group.endswith("ports") and not keys:
+                continue
             row = [mode, corner.upper(), group]
             for side, name in ((0, "setup"), (1, "hold")):
                 differences = []
