@@ -211,3 +211,14 @@ records beside this table give the paths, causes and fixes.
      - 0 (deck: none beyond stock)
      - 27,193, 4,013.0 um2
      - ``musca_top_signoff.txt``, ``flat_timing.txt``, ``views_vs_flat.rst``
+   * - both levels from a fresh checkout, ``make signoff``
+     - 4d67b6d (own checks at 8da0136)
+     - tile SIGNOFF PASS, top SIGNOFF OPEN (mutants), own checks pass
+     - +11.7 ps, +34.8 ps
+     - 0
+     - +8.6 ps, +12.7 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - figures as the two rows above (record check 22 of 22)
+     - ``musca_top_closure.rst``
+
