@@ -17,8 +17,12 @@ period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
 
 [limits]
-ir_drop_pct = 0.8                  # the tile's share of the 2% static drop per rail
+ir_drop_pct = 0.5                  # the tile's share of the 2% static drop per rail (the top has 1.5)
 
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"            # the outline frozen with the six-lane RTL: 61.236 x 90.72 um at 58% utilization, 1.5:1 tall
+max = 5556

@@ -57,7 +57,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [limits]
-ir_drop_pct = 1.2                  # the top's share of the 2% static drop per rail
+ir_drop_pct = 1.5                  # the top's share of the 2% static drop per rail (the tile has 0.5)
 
 [routing]
 top_layer = "M7"
@@ -70,3 +70,7 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 3.0 }   # 3 mW assumed per 
 figure = "report_lane_cycles"      # about 28,700 cycles a report at 4 lanes, scaling inversely with LANES
 value = "bench_report_cycles * bench_lanes"   # FIGURE report_cycles and FIGURE lanes from the workload
 max = 118000
+
+[[goal]]
+figure = "die_area_um2"            # the outline frozen with the six-lane RTL: 657.126 x 212.22 um, 3.10:1 wide
+max = 139456
