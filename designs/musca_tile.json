@@ -32,7 +32,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/tile_cases"
+      "tests/cases/tile"
     ],
     "timescale": "1ns/1ps",
     "seconds": 20,
