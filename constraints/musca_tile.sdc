@@ -49,8 +49,9 @@ set_output_delay {*}$outside -max 310 [get_ports {link_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {link_out[*]}]
 
 # reset
+# The minimum of -60 ps is the reset hop's hold budget (doc/constraints.rst, section Hold on the reset hop).
 set_input_delay {*}$outside -max 450 [get_ports rst_n]
-set_input_delay {*}$outside -min -100 [get_ports rst_n]
+set_input_delay {*}$outside -min -60 [get_ports rst_n]
 
 # scan
 set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]

@@ -59,13 +59,44 @@ capturing tile's mean clock arrival, so hold repair inside the tile adds about
 ``link_out`` has a minimum output delay of 0, because the next tile carries the
 guard.
 
+Hold on the reset hop
+---------------------
+
+``rst_n`` comes from the last register of the top's reset pipeline
+(``tile_rst_n[2]``), one register for all sixteen tiles, placed in the
+middle of the channel between the two rows. The top's tree clocks it like the
+top's other registers, near the tiles' mean flop arrival, so it launches
+like a link register. Its hold budget at FF is therefore the link's, less
+what the reset hop always has in front of the capturing tile:
+
+=================================================================  ======
+item                                                               ps
+=================================================================  ======
+5% OCV on up to 300 ps of unshared latency, on each side           30
+hold uncertainty                                                   8
+mismatch between the clock pins of two tiles                       20
+reset register ahead of a tile's mean arrival (port limit)         30
+clock to output of the reset register (SDFHx1, QN) at FF           -30
+wire and buffers from the reset register to the nearest tile       0
+total                                                              58
+=================================================================  ======
+
+So the minimum input delay on ``rst_n`` is -60 ps. The wire to the nearest
+tile is taken as zero, because the reset register may be placed beside any
+tile. In flat timing of the routed top (FF, function mode, build of commit
+b302132) the reset register is clocked 9.1 ps ahead of the latest tile's
+mean arrival, its clock to output is 34.0 ps and the shortest distribution to
+a tile pin is 19.9 ps, so the earliest reset arrives 45.8 ps after the mean
+arrival of tile 12, 105.8 ps later than the budget assumes. The budget used
+to be the link's -100 ps. The 40 ps of hold guard that this removed were the
+tile's worst setup path at SS (+11.7 ps on ``rst_n``), and the tile's worst
+path is now inside the lanes.
+
 Other ports
 -----------
 
-``rst_n`` comes from the last register of the top's reset pipeline, which is
-balanced to the tiles' arrival. It gets 450 ps as its maximum input delay, so
-the top has half the period to bring the reset across the array, and the same
--100 ps minimum as the link. ``scan_in`` and ``scan_out`` have the link's
+``rst_n`` gets 450 ps as its maximum input delay, so the top has half the
+period to bring the reset across the array. ``scan_in`` and ``scan_out`` have the link's
 budgets in every mode, because a chain hop between tiles has the link's hold
 hazard in ``shift`` and its setup is easy at 10 ns. ``scan_en`` is held at 0 in
 ``func`` and at 1 in ``shift``. In the layout flow it is left free, with a
@@ -77,7 +108,7 @@ port         min (ps)    max (ps)    mode
 ===========  ==========  ==========  ===========================
 link_in      -100        200         all
 link_out     0           310         all
-rst_n        -100        450         all
+rst_n        -60         450         all
 scan_in      -100        200         all
 scan_out     0           310         all
 scan_en      0           450         layout (held in func, shift)
