@@ -191,6 +191,38 @@ signoff: tile top
 	signoff run signoff/$(TOP).toml
 	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck link-latency
 
+# Hand-off of both levels: layouts, views, netlists, the parasitics that sign-off timed and the
+# constraints by mode, with a manifest. Sign-off must have run on both levels first.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/logs
+	$(foreach mode,func shift,FLOW_DIR=flow/$(1) FLOW_STAGE=handoff FLOW_INPUT=$(2)/6_final.odb \
+		FLOW_OUTPUT=$(HANDOFF_WORK)/$(1)_$(mode) FLOW_SDC_MODE=$(mode) HANDOFF_MODE=$(mode) \
+		HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SPEF=$(2)/6_final.spef SDC_FILE=constraints/$(1).sdc $(4) \
+		$(PNR) flow/lib/stage.tcl > $(HANDOFF_WORK)/logs/$(1)_$(mode).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/logs/$(1)_$(mode).log; exit 1; };)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/views/$(1).lef $(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	$(foreach corner,SS TT FF,cp $(3)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+endef
+
+.PHONY: handoff update-views
+handoff: tile top
+	@for level in $(TILE_SIGNOFF) $(TOP_SIGNOFF); do test -s $$level/parasitics/SS.spef \
+		|| { echo "handoff: no sign-off parasitics in $$level; run make signoff first"; exit 1; }; done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_level,$(TILE),$(TILE_DIR),$(TILE_SIGNOFF))
+	$(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SIGNOFF),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB))
+	python3 flow/lib/handoff_manifest.py $(HANDOFF)
+
+# The committed views are copies of the built ones, which sign-off holds equal.
+update-views: views-tile views-top
+	mkdir -p views/$(TILE) views/$(TOP)
+	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_*.lib views/$(TILE)/
+	cp $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_*.lib views/$(TOP)/
+
 # pictures for the documents, made from the routed layouts
 doc-pictures: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
 	convert $(TOP_DIR)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(TOP).png

@@ -39,7 +39,7 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
 
 # Databases from the clock tree on hold a built tree, so port budgets count from its mean arrival.
 set ::clock_tree_built [regexp {^[4-9]_} [file tail $::env(FLOW_INPUT)]]
-set sdc_mode layout
+set sdc_mode [expr {[info exists ::env(FLOW_SDC_MODE)] ? $::env(FLOW_SDC_MODE) : "layout"}]
 read_sdc $::env(SDC_FILE)
 
 # wires and layers

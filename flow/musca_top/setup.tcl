@@ -12,8 +12,10 @@ foreach sram $sram_masters {
 }
 read_lef $::env(TILE_LEF)
 
-# corners: SS alone up to placement, SS and FF from the clock tree on
-if {[dict exists $stage_corners $::env(FLOW_STAGE)]} {
+# corners: SS alone up to placement, SS and FF from the clock tree on, and one a session for the views
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corners [list $::env(FLOW_CORNER)]
+} elseif {[dict exists $stage_corners $::env(FLOW_STAGE)]} {
     set corners [dict get $stage_corners $::env(FLOW_STAGE)]
 } else {
     set corners ss
@@ -46,7 +48,7 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
 
 # Databases from the clock tree on hold a built tree, so port budgets count from its mean arrival.
 set ::clock_tree_built [regexp {^[4-9]_} [file tail $::env(FLOW_INPUT)]]
-set sdc_mode layout
+set sdc_mode [expr {[info exists ::env(FLOW_SDC_MODE)] ? $::env(FLOW_SDC_MODE) : "layout"}]
 read_sdc $::env(SDC_FILE)
 
 # wires and layers
