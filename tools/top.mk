@@ -12,7 +12,7 @@ TOP_TILE_LIB := $(TILE_VIEWS)/$(TILE)_ss.lib
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_LIB)
 TOP_SYNTH_CMD = $(SYNTH_TOOL) tools/synth_top.tcl
 
-.PHONY: top synth-top floorplan-top place-top cts-top route-top eco-top final-top check-top early-top ci-top picture-top scan-in-proof
+.PHONY: top views-top synth-top floorplan-top place-top cts-top route-top eco-top final-top check-top early-top ci-top picture-top scan-in-proof
 
 # synthesis; the tile is a black box timed by its SS view
 $(TOP_SYNTH)/$(TOP).v: $(TOP_TILE_LEF) $(call stamp,$(TOP)_synth,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl)
@@ -119,10 +119,22 @@ $(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_final.odb flow/$(TOP)/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=$@ TILE_LEF=$(TOP_TILE_LEF) \
 		$(VIEW) flow/$(TOP)/picture.tcl > $(TOP_DIR)/logs/6_picture.log 2>&1
 
+# hand-off views of the top as one macro, one corner a session, from the SDC without port drivers
+TOP_VIEWS := $(TOP_DIR)/views
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TILE_VIEWS)/$(TILE)_ff.lib \
+		$(call stamp,$(TOP)_views,$(TOP_FLOW) flow/$(TOP)/views.tcl)
+	$(foreach corner,ss tt ff,FLOW_DIR=flow/$(TOP) FLOW_STAGE=views FLOW_CORNER=$(corner) FLOW_INPUT=$< \
+		FLOW_OUTPUT=$(TOP_VIEWS)/$(TOP)_$(corner) VIEW_DIR=$(TOP_VIEWS) SDC_FILE=$(TOP_SDC) SDC_NO_PORT_DRIVERS=1 \
+		VIEW_SPEF=$(TOP_DIR)/6_final.spef TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+		$(PNR) flow/lib/stage.tcl > $(TOP_DIR)/logs/views_$(corner).log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/logs/views_$(corner).log; exit 1; };)
+	head -4 $(TOP_VIEWS)/reports/$(TOP)_ss_timing.rpt $(TOP_VIEWS)/reports/$(TOP)_ff_timing.rpt
+
 route-top: $(TOP_DIR)/5_route.odb
 eco-top: $(TOP_DIR)/5_2_eco.odb
 final-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.spef $(TOP_DIR)/$(TOP).png
-top: final-top
+views-top: $(TOP_VIEWS)/$(TOP).lef
+top: final-top views-top
 
 # The top's func false path into the tiles' scan_in rests on this proof on the tile's netlist.
 scan-in-proof: $(TILE_DIR)/6_final.odb
