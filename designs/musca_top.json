@@ -69,7 +69,8 @@
       "+test=rst_clk +seed=4",
       "+test=rst_cfg +seed=5",
       "+test=first_cycle +seed=6",
-      "+test=framing +seed=7"
+      "+test=framing +seed=7",
+      "+test=overlap +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

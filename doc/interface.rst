@@ -147,30 +147,96 @@ the report stream is held, the formatter empties at the edge that takes the
 previous report's last word, and the read phase occupies the 17 cycles that
 follow that edge. A write can therefore wait at most 17 ``clk`` cycles.
 
+The ``clk`` side performs an access in one ``clk`` cycle, between the request
+and the acknowledge. A read returns the register as it stood in that cycle,
+with every field from the same cycle. A field that changes at the end of that
+cycle (a ``STATUS`` count, say) shows the change at the next read. A write is
+in the register before its acknowledge rises, so a read that starts after it
+returns the new value.
+
 Where requests meet
 -------------------
 
-==============================  ==========================================================
-case                            outcome
-==============================  ==========================================================
-ingress write and Gram read     never on one SRAM: the ingress writes only a bank that is
-of the estimate store           neither full nor in use
-both estimate banks full        ``est_ready`` low until the running report's bank is
-                                released
-collector write and selector    the write goes first, the read one cycle later
-read of the result store
-two results for one slot        cannot happen: each slot has one owner
-next report's results and the   the selector reads each pass during the next pass, before
-current report's result words   the same pass of the next report is written
-curve write and selector read   the write waits until the selector's read phase ends
-report stream held              passes stop at the next report start, banks fill,
-                                ``est_ready`` falls; nothing is lost
-configuration written during    applies from the next report; the running one keeps its
-a report                        copy through selection
-register access during          not started until ``rst_n`` is high again
-``rst_n``
-two register accesses           cannot overlap: the handshake allows one at a time
-==============================  ==========================================================
+The table gives the outcome wherever two requests can meet on one port,
+register or store. The last column names the testbench run that checks it, by
+its plusargs (``test=NAME``). Every run also checks the transfer rules of the
+three ports and their resets, and compares every report word with the
+reference model, so a row whose meeting is inside the top is checked through
+the report words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - case
+     - outcome
+     - run
+   * - ingress write and Gram read of the estimate store
+     - Never on one SRAM. The ingress writes only a bank that is neither full
+       nor in use.
+     - ``test=workload`` (each report runs while the next fills the other
+       bank)
+   * - both estimate banks full
+     - ``est_ready`` is low until the running report's bank is released,
+       and releases then come one report period apart.
+     - ``test=held``, ``test=workload``
+   * - estimate stream stalled in mid-report (``est_valid`` low)
+     - The ingress waits at any beat, for any time. Nothing is dropped, the
+       bank is not marked full, ``est_ready`` stays high while the fill bank
+       is free, and the report is the same as without the stall.
+     - ``test=overlap`` (report 1 stalls at antenna 2 of tone 100 through
+       all of report 0's passes), ``test=held`` (random gaps)
+   * - report stream held (``rpt_ready`` low) across pass boundaries
+     - The running report finishes its passes and its first word waits with
+       ``rpt_valid`` high. The next report's first pass does not start, the
+       banks fill and ``est_ready`` falls. Nothing is lost.
+     - ``test=held`` (more than two report periods), ``test=overlap`` (with
+       the estimate stream stalled)
+   * - collector write and selector read of the result store
+     - The write goes first, and the read a cycle later.
+     - ``test=workload``
+   * - two results for one slot
+     - Cannot happen, since each slot has one owner.
+     - ``test=workload``
+   * - next report's results and the current report's result words
+     - The selector reads each pass during the next pass, before the same
+       pass of the next report is written.
+     - ``test=workload``
+   * - curve write and selector read of the curve store
+     - The write waits until the selector's read phase ends, at most 17
+       ``clk`` cycles, and is then performed and acknowledged.
+     - ``test=rst_cfg``
+   * - configuration written while a report is computed
+     - The register changes at once. The engine uses the new value from the
+       next report that starts after the write, and the running report keeps
+       its copy through its selection.
+     - ``test=config`` (``STATUS`` shows a report in progress after each
+       group of writes)
+   * - register read while the register changes (``STATUS`` counts and bank
+       bits)
+     - The read returns every field as it stood in one ``clk`` cycle between
+       the request and the acknowledge.
+     - ``test=overlap`` (drop count rising every cycle)
+   * - register written and read back
+     - A read that starts after the write's acknowledge returns the written
+       value.
+     - ``test=first_cycle`` (``NOISE_QPSK``), ``test=rst_cfg``
+       (``CURVE_ADDR`` after curve writes)
+   * - two register accesses
+     - Cannot overlap, because the handshake allows one at a time. Each
+       request gets exactly one acknowledge.
+     - every run
+   * - register request while ``rst_n`` is low
+     - Not performed until ``rst_n`` is high, then performed once. A read
+       returns the reset value.
+     - ``test=rst_clk`` (a read raised 10 cycles into a 200-cycle reset is
+       acknowledged only after the reset ends)
+   * - register request while ``rst_cfg_n`` is low
+     - No acknowledge, and ``cfg_ack`` and ``cfg_rdata`` stay 0. A request
+       dropped before the reset ends has no effect. One still held when
+       ``rst_cfg_n`` rises is a new access, performed and acknowledged once.
+     - ``test=overlap`` (a write held 40 ``clk_cfg`` cycles under the
+       reset, once each way)
 
 Resets
 ------
@@ -203,6 +269,12 @@ and ``rst_cfg_n`` for at least two ``clk_cfg`` cycles.
   performed once, so a read returns the reset value. ``cfg_ack`` rises exactly
   once per access.
 
+  ``est_ready`` rises at the edge that samples ``rst_n`` high, so a beat
+  offered in the next cycle is taken at the edge after, as beat 0 of a new
+  report. ``rpt_valid`` stays low until a report that started after the reset
+  is complete. A register request raised in the first ``clk_cfg`` cycle after
+  the reset is performed as usual and reads reset values.
+
 ``rst_cfg_n`` alone
   The ``clk_cfg`` side drops its registered request, ``cfg_ack`` and
   ``cfg_rdata``. The master is expected to be reset with it. An access that
@@ -210,6 +282,57 @@ and ``rst_cfg_n`` for at least two ``clk_cfg`` cycles.
   sampled but not finished (a curve write waiting for the selector) is
   finished without an acknowledge. A new request after the reset is a new
   access and gets only its own acknowledge, and never one left from before.
+  A read cut by the reset is never acknowledged, and the next read returns
+  its own register.
+
+  The ``clk`` domain does not see ``rst_cfg_n``. The engine goes on,
+  ``est_ready`` and ``rpt_valid`` keep their values, and a beat or report
+  word offered during the reset or in the first ``clk`` cycle after it is
+  taken as usual. A request raised in the first ``clk_cfg`` cycle after the
+  reset is performed and acknowledged as usual.
+
+Each reset is tested alone, in mid-traffic, with a transfer on each port in
+the first cycle after it ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - case
+     - outcome
+     - run
+   * - ``rst_n`` while a report is computed and the next one arrives, with
+       a register read in flight
+     - Both reports are abandoned. The resumed estimate report is dropped and
+       counted, and no result from before the reset reaches a later report.
+       The read is acknowledged once, with the old or the reset value.
+     - ``test=rst_clk``
+   * - ``rst_n`` after two words of a report on the report stream, with a
+       register read raised during the reset
+     - The report's other words are never offered, and the next word is word
+       0 of a new report. The read is acknowledged after ``rst_n`` rises and
+       returns the reset value.
+     - ``test=rst_clk``
+   * - first cycle after ``rst_n``
+     - A beat offered then is taken at the next edge, as beat 0. No report
+       word is offered. A register read returns the reset value.
+     - ``test=first_cycle``
+   * - ``rst_cfg_n`` with a register write in flight, or a curve write
+       waiting for the selector
+     - No acknowledge. The write has taken effect, and a read in the first
+       ``clk_cfg`` cycle after the reset shows it.
+     - ``test=rst_cfg``
+   * - ``rst_cfg_n`` with a register read in flight, while beats flow and a
+       report word waits
+     - The read is never acknowledged. ``est_ready`` stays high throughout. A
+       beat and a report word offered in the first ``clk`` cycle after the
+       reset are both taken, and a read raised in the first ``clk_cfg`` cycle
+       returns its own register.
+     - ``test=overlap``
+   * - ``rst_cfg_n`` between accesses while a report runs
+     - A write and its read back from the first ``clk_cfg`` cycle after the
+       reset behave as usual.
+     - ``test=first_cycle``
 
 The tile
 --------

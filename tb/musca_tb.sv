@@ -180,6 +180,7 @@ module musca_tb;
   int latency_min = 1000;
   int latency_max = 0;
   int last_latency = 0;
+  longint last_ack_cycle = 0;
 
   task automatic cfg_start(input logic we, input logic [3:0] addr, input logic [31:0] data);
     while (cfg_busy) @(posedge clk_cfg);
@@ -214,6 +215,7 @@ module musca_tb;
         break;
       end
     end while (cfg_ack !== 1'b1);
+    last_ack_cycle = cycle;
     rdata = cfg_rdata;
     cfg_finish(latency);
   endtask
@@ -316,6 +318,15 @@ module musca_tb;
   // after each report: STATUS, then the writes of the next point
   int point_from = 1;
   bit status_each = 1'b1;
+  bit busy_after_point = 1'b0;
+
+  function automatic int point_writes(input int point);
+    int count;
+    count = 0;
+    for (int i = 0; i < plan[3]; i++)
+      if (config_lines[i][43:36] == point[7:0]) count++;
+    return count;
+  endfunction
 
   initial begin
     int seen;
@@ -327,6 +338,8 @@ module musca_tb;
         seen = done;
         if (rst_n && status_each) status_check();
         if (seen >= point_from) apply_point(seen, 1'b1, 1'b1);
+        if (busy_after_point && seen < plan[2] && point_writes(seen) > 0)
+          cfg_check(4'h1, 32'h0004_0000, 32'h0004_0000);
       end
     end
   end
@@ -379,6 +392,7 @@ module musca_tb;
       "rst_cfg": run_rst_cfg();
       "first_cycle": run_first_cycle();
       "framing": run_framing();
+      "overlap": run_overlap();
       default: begin
         $error("unknown run %s", test);
         $display("BENCH FAIL");
@@ -436,8 +450,11 @@ module musca_tb;
     finish_run();
   endtask
 
-  // configuration and curves written while reports run
+  // Configuration and curves written while reports run. STATUS shows a
+  // report in progress once a point's writes are done, so every write met
+  // the passes of the report that must not see it.
   task automatic run_config();
+    busy_after_point = 1'b1;
     power_up();
     read_id();
     apply_point(0, 1'b0, 1'b1);
@@ -449,6 +466,7 @@ module musca_tb;
   // rst_n alone: mid-report and during a read, then during a report on the stream
   task automatic run_rst_clk();
     logic [31:0] data;
+    longint rise_cycle;
     point_from = 1 << 20;
     power_up();
     read_id();
@@ -483,7 +501,9 @@ module musca_tb;
     cfg_check(4'h1, 32'h0000_00FF, plan[7]);
     cfg_write(4'hD, 32'h5A5A_1234);
 
-    // second reset after word 1 of a report; a read made under it sees reset values
+    // Second reset after word 1 of a report. A read raised under it is
+    // performed only after rst_n rises, so it sees reset values and its
+    // acknowledge comes after the rise, far later than an access takes.
     while (!(done == cut_report && word == 2)) @(posedge clk);
     wait_cycles(20);
     @(negedge clk);
@@ -497,10 +517,13 @@ module musca_tb;
         wait_cycles(200);
         @(negedge clk);
         rst_n <= 1'b1;
+        rise_cycle = cycle;
         ready_mode = 0;
         pause_at = 1 << 30;
       end
     join
+    if (last_ack_cycle <= rise_cycle)
+      $error("a read raised under rst_n was acknowledged at cycle %0d, before rst_n rose at %0d", last_ack_cycle, rise_cycle);
     finish_run();
   endtask
 
@@ -709,8 +732,22 @@ module musca_tb;
     wait_cycles(10);
     @(negedge clk);
     rst_n <= 1'b1;
-    @(posedge clk_cfg);
-    cfg_check(4'h2, 32'hFFFF_FFFF, 32'h100);
+    fork
+      begin
+        @(posedge clk_cfg);
+        cfg_check(4'h2, 32'hFFFF_FFFF, 32'h100);
+      end
+      begin
+        int beats;
+        @(posedge clk);
+        @(negedge clk);
+        beats = sent;
+        if (!(est_valid && est_ready))
+          $error("est_valid %b est_ready %b in the first cycle after rst_n", est_valid, est_ready);
+        @(negedge clk);
+        if (sent != beats + 1) $error("the beat offered in the first cycle after rst_n was not taken");
+      end
+    join
     finish_run();
   endtask
 
@@ -734,6 +771,162 @@ module musca_tb;
     while (sent < plan[6]) @(posedge clk);
     wait_cycles(30);
     cfg_check(4'h1, 32'hFF, 32'd255);
+    finish_run();
+  endtask
+
+  // est_ready must stay high while the fill bank is free
+  bit ready_watch = 1'b0;
+
+  always @(posedge clk) begin
+    if (ready_watch && est_ready !== 1'b1) $error("est_ready fell with the fill bank free");
+  end
+
+  // drop count that STATUS must show: one for every lone est_last beat taken, up to 255
+  function automatic int drops_now();
+    int lone;
+    lone = sent - int'(plan[5]);
+    if (lone < 0) return 0;
+    return lone > 255 ? 255 : lone;
+  endfunction
+
+  // A STATUS read, with the drop count at the request and at the acknowledge.
+  task automatic status_window(output logic [31:0] data, output int low, output int high);
+    int latency;
+    cfg_start(1'b0, 4'h1, 32'h0);
+    low = drops_now();
+    latency = 0;
+    do begin
+      @(posedge clk_cfg);
+      latency++;
+    end while (cfg_ack !== 1'b1 && latency < 2000);
+    high = drops_now();
+    data = cfg_rdata;
+    cfg_finish(latency);
+  endtask
+
+  // Requests that meet, in the order they come: register requests under
+  // rst_cfg_n, report 1's beats stalled in mid-tone while report 0 runs its
+  // passes behind a held report stream, rst_cfg_n alone in mid-traffic with a
+  // transfer on every port in its first cycle, and STATUS read while its drop
+  // count changes in every cycle.
+  task automatic run_overlap();
+    logic [31:0] data;
+    longint stall_from;
+    int low;
+    int high;
+    int last;
+    int meets;
+    point_from = 1 << 20;
+    status_each = 1'b0;
+    power_up();
+    read_id();
+    apply_point(0, 1'b0, 1'b1);
+
+    // A request under rst_cfg_n gets no acknowledge. Dropped before the
+    // reset ends it has no effect, and held across the end it is one access.
+    for (int held = 0; held < 2; held++) begin
+      while (cfg_busy) @(posedge clk_cfg);
+      cfg_busy = 1'b1;
+      @(negedge clk_cfg);
+      rst_cfg_n <= 1'b0;
+      @(negedge clk_cfg);
+      cfg_we <= 1'b1;
+      cfg_addr <= 4'hD;
+      cfg_wdata <= 32'h5EED_0000 | held;
+      cfg_req <= 1'b1;
+      repeat (40) begin
+        @(negedge clk_cfg);
+        if (cfg_ack !== 1'b0) $error("cfg_ack is %b under rst_cfg_n", cfg_ack);
+      end
+      if (!held) cfg_req <= 1'b0;
+      @(negedge clk_cfg);
+      rst_cfg_n <= 1'b1;
+      if (held) begin
+        int latency;
+        latency = 0;
+        do begin
+          @(posedge clk_cfg);
+          latency++;
+        end while (cfg_ack !== 1'b1 && latency < 2000);
+        cfg_finish(latency);
+        $display("a write held across the end of rst_cfg_n was acknowledged after %0d clk_cfg cycles", latency);
+      end else begin
+        cfg_busy = 1'b0;
+      end
+      cfg_check(4'hD, 32'hFFFF_FFFF, held ? 32'h5EED_0001 : 32'h0);
+    end
+
+    // report 1 stalls at plan[4], in mid-tone, while report 0 runs behind a held stream
+    ready_mode = 4;
+    @(negedge clk);
+    rpt_ready = 1'b0;
+    pause_at = plan[4];
+    source_run = 1'b1;
+    fork
+      apply_point(0, 1'b1, 1'b0);
+      begin
+        while (sent < plan[4]) @(posedge clk);
+        stall_from = cycle;
+        ready_watch = 1'b1;
+      end
+    join
+    while (!rpt_valid) @(posedge clk);
+    $display("estimate stream stalled for %0d cycles before report 0 was offered", cycle - stall_from);
+    if (cycle - stall_from < report_period / 2)
+      $error("the stall spans %0d cycles, less than two passes", cycle - stall_from);
+    cfg_check(4'h1, 32'h0003_FFFF, 32'h0);
+
+    // beats flow again, and rst_cfg_n cuts a read in flight
+    pause_at = 1 << 30;
+    wait_cycles(20);
+    cfg_start(1'b0, 4'h0, 32'h0);
+    repeat (2) @(posedge clk_cfg);
+    if (cfg_ack === 1'b1) $error("the read was acknowledged before the cut");
+    @(negedge clk_cfg);
+    rst_cfg_n <= 1'b0;
+    cfg_req <= 1'b0;
+    repeat (3) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n <= 1'b1;
+    @(posedge clk_cfg);
+
+    // first cycle after the reset: a report word, a beat and a register read
+    rpt_ready = 1'b1;
+    cfg_busy = 1'b0;
+    fork
+      begin
+        cfg_check(4'h2, 32'hFFFF_FFFF, plan[6]);
+      end
+      begin
+        int beats;
+        int words;
+        if (!(est_valid && est_ready && rpt_valid))
+          $error("est_valid %b est_ready %b rpt_valid %b in the first cycle after rst_cfg_n", est_valid, est_ready, rpt_valid);
+        beats = sent;
+        words = word;
+        @(posedge clk);
+        @(negedge clk);
+        if (sent != beats + 1 || word != words + 1)
+          $error("%0d beats and %0d report words taken in the first cycle after rst_cfg_n", sent - beats, word - words);
+        ready_mode = 0;
+      end
+    join
+
+    // STATUS reads while lone est_last beats change the drop count every cycle
+    last = 0;
+    meets = 0;
+    while (sent < plan[1]) begin
+      status_window(data, low, high);
+      if (data[7:0] < low || data[7:0] > high)
+        $error("STATUS shows %0d dropped reports, the count was %0d to %0d during the read", data[7:0], low, high);
+      if (data[7:0] < last) $error("STATUS drop count went back from %0d to %0d", last, data[7:0]);
+      if (data[15:8] !== 8'd1) $error("STATUS shows %0d reports sent, expected 1", data[15:8]);
+      if (low < high) meets++;
+      last = data[7:0];
+    end
+    $display("%0d STATUS reads met a change of the drop count", meets);
+    if (meets < 3) $error("only %0d STATUS reads met a change of the drop count", meets);
+    ready_watch = 1'b0;
     finish_run();
   endtask
 

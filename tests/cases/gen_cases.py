@@ -316,6 +316,23 @@ def main():
     run.extra = [short_end, long_end, lone_end]
     runs.append(run)
 
+    # requests that meet: report 1's beats stall in the middle of a tone
+    # through report 0's passes, and lone est_last beats after them change
+    # the drop count in every cycle while STATUS is read
+    run = Run("overlap")
+    run.writes = noise_writes(base_noise, 0) + curve_writes(curves, 0, CURVE_WORDS, 0)
+    registers, _ = apply(run.writes, reset, curves, {0})
+    first, second = channel(81), channel(82, "los")
+    run.send(first)
+    run.add_report(first, registers, curves, 0, 0)
+    stall_beat = run.send(second) + 4 * 100 + 2
+    run.add_report(second, registers, curves, 1, 255)
+    lone_start = len(run.beats)
+    for _ in range(LONE_LASTS):
+        run.send(first[:1])
+    run.extra = [stall_beat, lone_start, base_noise[0]]
+    runs.append(run)
+
     for run in runs:
         run.write()
 
