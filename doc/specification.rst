@@ -397,7 +397,7 @@ Clocks, resets and modes
 clock    port     period                                      domain
 =======  =======  ==========================================  =====================================
 clk      clk      904.2 ps (1,105.92 MHz, 9 x 122.88 MHz)     everything but the register port side
-clk_cfg  clk_cfg  4,069 ps (245.76 MHz), asynchronous to clk      request capture and acknowledge
+clk_cfg  clk_cfg  4,069 ps (245.76 MHz), asynchronous to clk  request capture and acknowledge
 =======  =======  ==========================================  =====================================
 
 Two modes are signed off. In ``func`` both clocks run at speed and
