@@ -180,7 +180,7 @@ CI_CORES ?= 12
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TOP)
 	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TILE)
-	$(MAKE) ci-tile reset-xcheck link-latency
+	$(MAKE) ci-tile reset-xcheck link-latency survivors
 	$(MAKE) views-tile synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(TOP).early
 
@@ -189,7 +189,27 @@ ci:
 signoff: tile top
 	signoff run signoff/$(TILE).toml
 	signoff run signoff/$(TOP).toml
-	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck link-latency
+	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck link-latency survivors
+
+# Stand-ins for two of the top's mutant survivors that sign-off's own analysis leaves undecided.
+# SURVIVOR_PATCH=tests/survivors/collector_owner_word.patch shows the proof failing on a mutant that
+# changes an output.
+SURVIVOR_PATCH ?= tests/survivors/collector_owner_label.patch
+COLLECTOR_RTL := rtl/common/musca_pkg.sv rtl/common/musca_clock_gate.sv rtl/top/musca_collector.sv
+
+.PHONY: survivor-collector survivor-root-gate survivors
+survivor-collector:
+	$(MAKE) -f tools/survivors.mk DESIGN=musca_collector RTL="$(COLLECTOR_RTL)" PATCH=$(SURVIVOR_PATCH) \
+		OUT=$(BUILD)/survivors/collector
+
+# ROOT_GATE_PATCH=tests/survivors/root_gate_logic.patch shows this check failing.
+survivor-root-gate:
+	rm -rf $(BUILD)/survivors/root_gate && mkdir -p $(BUILD)/survivors/root_gate/src
+	cp --parents $(sort $(TILE_RTL) $(TOP_RTL)) $(BUILD)/survivors/root_gate/src/
+	$(if $(ROOT_GATE_PATCH),patch -s -p1 -d $(BUILD)/survivors/root_gate/src < $(ROOT_GATE_PATCH))
+	tests/survivors/root_gate_test_pin.sh $(BUILD)/survivors/root_gate/src $(BUILD)/survivors/root_gate
+
+survivors: survivor-collector survivor-root-gate
 
 # Hand-off of both levels: layouts, views, netlists, the parasitics that sign-off timed and the
 # constraints by mode, with a manifest. Sign-off must have run on both levels first.
