@@ -59,3 +59,13 @@ to_ns = "load_end_ns"
 figure = "die_area_um2"
 min = 5554.8
 max = 5555.8
+
+# Committed views, held equal to the ones the flow builds
+[[rebuilt]]
+committed = "views/musca_tile/*.lib"
+built = "build/musca_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/musca_tile/musca_tile.lef"
+built = "build/musca_tile/views/musca_tile.lef"
+

@@ -66,3 +66,13 @@ reason = "the read data register of the clk side stays unchanged while its ackno
 figure = "die_area_um2"
 min = 139454.8
 max = 139455.8
+
+# Committed views, held equal to the ones the flow builds
+[[rebuilt]]
+committed = "views/musca_top/*.lib"
+built = "build/musca_top/views/*.lib"
+
+[[rebuilt]]
+committed = "views/musca_top/musca_top.lef"
+built = "build/musca_top/views/musca_top.lef"
+
