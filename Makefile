@@ -166,10 +166,11 @@ reset-xcheck:
 link-latency:
 	BUILD=$(BUILD)/link_latency tests/link_latency/run.sh
 
-scan-shift-tile: $(TILE_DIR)/6_final.odb
+# The shift runs read the routed netlists as they stand; make signoff builds them first.
+scan-shift-tile:
 	BUILD=$(BUILD)/scan_shift/$(TILE) tests/scan_shift/run.sh $(TILE_DIR)/6_final.v $(TILE) 2
 
-scan-shift-top: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
+scan-shift-top:
 	BUILD=$(BUILD)/scan_shift/$(TOP) tests/scan_shift/run.sh "$(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v" $(TOP) 17
 
 # Checks of every change: sign-off's function checks on the RTL at both

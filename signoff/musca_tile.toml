@@ -69,3 +69,34 @@ built = "build/musca_tile/views/*.lib"
 committed = "views/musca_tile/musca_tile.lef"
 built = "build/musca_tile/views/musca_tile.lef"
 
+# The project's own checks of the tile, each seen to fail on a planted bad input
+[[fault]]
+name = "utilization_over"
+build = "sed -i -e 's/ FILLER_ASAP7_75t_R / BUFx2_ASAP7_75t_R /' -e 's/ DECAPx10_ASAP7_75t_R / BUFx2_ASAP7_75t_R /' build/musca_tile/6_final.def"
+command = "make check-utilization"
+says = "FAIL utilization"
+needs = ["build/musca_tile/6_final.def", "build/musca_top/6_final.def"]
+release = true
+
+[[fault]]
+name = "link_pin_off_track"
+build = "python3 tests/faults/move_lef_pin.py build/musca_tile/views/musca_tile.lef 'link_in[0]' 0.144"
+command = "make check-link-tracks"
+says = "link_tracks: 1 faults"
+release = true
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/musca_tile/6_final.v"
+command = "make check-vt-share CHECK_FROM_FLOW=1"
+says = "SLVT share"
+needs = ["build/musca_tile/6_final.v", "build/musca_top/6_final.v"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = '''sed -i '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' build/musca_tile/6_final.v'''
+command = "make scan-shift-tile"
+says = "SCAN SHIFT FAIL"
+needs = ["build/musca_tile/6_final.v"]
+release = true

@@ -76,3 +76,64 @@ built = "build/musca_top/views/*.lib"
 committed = "views/musca_top/musca_top.lef"
 built = "build/musca_top/views/musca_top.lef"
 
+# The project's own checks across the hierarchy, each seen to fail on a planted bad input
+[[fault]]
+name = "die_too_wide"
+build = "sed -i 's/^DIEAREA ( 0 0 ) ( 657126 212220 ) ;/DIEAREA ( 0 0 ) ( 757126 212220 ) ;/' build/musca_top/6_final.def"
+command = "make check-utilization"
+says = "die: aspect"
+needs = ["build/musca_tile/6_final.def", "build/musca_top/6_final.def"]
+release = true
+
+[[fault]]
+name = "channel_too_wide"
+build = '''python3 tests/faults/move_instance.py build/musca_top/6_final.def 'u_tile\[1\].u_tile' 5'''
+command = "make check-utilization"
+says = "channels: a channel of"
+needs = ["build/musca_tile/6_final.def", "build/musca_top/6_final.def"]
+release = true
+
+[[fault]]
+name = "clock_wires_resistive"
+build = "python3 tests/faults/scale_spef.py build/musca_top/6_final.spef clknet 30"
+command = "make check-flat-timing FLAT_SESSIONS=func_ss CHECK_FROM_FLOW=1"
+says = "skew across the hierarchy"
+needs = ["build/musca_tile/6_final.v", "build/musca_top/6_final.v", "build/musca_tile/6_final.spef", "build/musca_top/6_final.spef"]
+release = true
+
+[[fault]]
+name = "tile_wires_resistive"
+build = "python3 tests/faults/scale_spef.py build/musca_tile/6_final.spef '' 5"
+command = "make check-views-vs-flat VIEW_SESSIONS=func_ss CHECK_FROM_FLOW=1"
+says = "views differ from flat"
+needs = ["build/musca_tile/6_final.v", "build/musca_top/6_final.v", "build/musca_tile/6_final.spef", "build/musca_top/6_final.spef", "build/musca_tile/views/musca_tile_ss.lib"]
+release = true
+
+[[fault]]
+name = "root_gate_open"
+build = "python3 tests/faults/open_root_gate.py build/musca_tile/6_final.v"
+command = "make check-idle-power CHECK_FROM_FLOW=1"
+says = "FAIL idle power"
+needs = ["build/musca_tile/6_final.v", "build/musca_top/6_final.v", "build/musca_tile/6_final.spef", "build/musca_top/6_final.spef"]
+release = true
+
+[[fault]]
+name = "turn_two_stages"
+patch = "tests/faults/turn_two_stages.patch"
+command = "make link-latency"
+says = "is above 18"
+release = true
+
+[[fault]]
+name = "collector_mutant_changes_output"
+build = "cp tests/survivors/collector_owner_word.patch tests/survivors/collector_owner_label.patch"
+command = "make survivor-collector"
+says = "NOT-EQUIVALENT"
+release = true
+
+[[fault]]
+name = "root_gate_test_pin_logic"
+patch = "tests/survivors/root_gate_logic.patch"
+command = "make survivor-root-gate"
+says = "is not the scan_en port"
+release = true

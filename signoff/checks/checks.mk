@@ -5,6 +5,15 @@ TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE)
 TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
+# CHECK_FROM_FLOW=1 reads the flow's own netlists and extraction, as the planted faults of the
+# release run do.
+ifdef CHECK_FROM_FLOW
+CHECK_TILE_NETLIST := $(TILE_DIR)/6_final.v
+CHECK_TOP_NETLIST := $(TOP_DIR)/6_final.v
+CHECK_TILE_SPEF := $(TILE_DIR)/6_final.spef
+CHECK_TOP_SPEF := $(TOP_DIR)/6_final.spef
+endif
+
 # Sign-off's own export and extraction once it has run on a level, else the flow's.
 CHECK_TILE_NETLIST ?= $(if $(wildcard $(TILE_SIGNOFF)/layout/final.v),$(TILE_SIGNOFF)/layout/final.v,$(TILE_DIR)/6_final.v)
 CHECK_TOP_NETLIST ?= $(if $(wildcard $(TOP_SIGNOFF)/layout/final.v),$(TOP_SIGNOFF)/layout/final.v,$(TOP_DIR)/6_final.v)
