@@ -89,7 +89,8 @@ set_input_delay {*}$on_cfg -max $budget [get_ports rst_cfg_n]
 set_input_delay {*}$on_cfg -min 0 [get_ports rst_cfg_n]
 
 # scan: chains 0 to 15 and scan_en on clk, chain 16 on clk_cfg
-# Every chain starts and ends on the top's own flops beside its ports, so the func budgets hold too.
+# Every chain ends on the top's own flops beside its scan_out port, so the func budgets hold there
+# too. Its scan_in goes straight to the tile, which is cut in func below.
 set budget [expr {($share > 0 ? $share : 0.40) * $clk_period}]
 for {set k 0} {$k < 16} {incr k} {
     set_input_delay {*}$on_clk -max $budget [get_ports "scan_in\[$k\]"]

@@ -135,16 +135,18 @@ Scan
 ----
 
 The top's flops are swapped for scan flops after the floorplan and stitched
-into 17 chains after a first global placement. Chain ``k`` (0 to 15) starts at
-``scan_in[k]`` on the four ``clk`` flops nearest that pin, runs through tile
-``k``'s two chains, then through a sixteenth of the column's other ``clk``
+into 17 chains after a first global placement. Chain ``k`` (0 to 15) starts
+at ``scan_in[k]`` with tile ``k``'s two chains, whose ``scan_in`` stays on the
+port as in the RTL, then runs through a sixteenth of the column's ``clk``
 flops in a serpentine, and ends on the four ``clk`` flops nearest
-``scan_out[k]``. Both scan ports therefore see only the top's own flops and
-meet their functional budgets. The 351 flops of ``u_turn`` are split between
-chains 7 and 8, right after their tiles, whose scan pins lie beside the turn
-strip. Chain 16 holds the 37 ``clk_cfg`` flops and ends on the one nearest
-``scan_out[16]`` that is no synchronizer stage. The placed top has 272 to 284
-of its own flops on chains 0 to 15, and 459 and 460 on chains 7 and 8.
+``scan_out[k]``, so that the output port sees only the top's own flops and
+meets its functional budget. The input port meets the tile's ``scan_in``
+budgets, and the path into the tile is cut in ``func`` (below). The 351 flops
+of ``u_turn`` are split between chains 7 and 8, right after their tiles,
+whose scan pins lie beside the turn strip. Chain 16 holds the 37 ``clk_cfg``
+flops and ends on the one nearest ``scan_out[16]`` that is no synchronizer
+stage. The placed top has 276 to 290 of its own flops on chains 0 to 15, and
+465 and 466 on chains 7 and 8, behind 2,719 flops in each tile.
 
 The tile's timing view keeps its setup check on ``scan_in`` whatever
 ``scan_en`` is, so without an exception the hop from the column into a far
@@ -171,13 +173,13 @@ layer  width     pitch        use
 M1/M2  0.018     0.54 (rows)  cell rails
 M5     0.12      5.4          logic areas, joined to M2 and M6
 M5     0.12      2.7          over each SRAM, joined to its M4 rails and to M6
-M6     0.288     5.4          over everything, joined to the tiles' M5 straps
-M7     0.544     10.8         over everything, supply pins
+M6     0.576     5.4          over everything, joined to the tiles' M5 straps
+M7     0.544     5.4          over everything, supply pins
 =====  ========  ===========  =========================================================
 
 The M6 to M7 vias are spread to a 78 nm pitch, because the default array
-breaks the kit's V6 spacing rule. The top may drop 1.2% of the supply (the tile
-0.8%), with every SRAM taken at 3 mW.
+breaks the kit's V6 spacing rule. The top may drop 1.5% of the supply (the tile
+0.5%), with every SRAM taken at 3 mW.
 
 Clock plan
 ----------

@@ -476,15 +476,15 @@ talk to tiles 0 and 15. SRAM clock pins hang on the register tree.
 
 Idle standard-cell power must be at most 15% of full load, which the tile's
 root gate and the top's unit gates provide. The static IR budget of 2% per
-rail is split as 0.8% for the tile and 1.2% for the top, since their drops
+rail is split as 0.5% for the tile and 1.5% for the top, since their drops
 add; every SRAM is taken at 3 mW. SLVT is held to 32% of cells at each level.
 
 Scan
 ----
 
 Every flop is a scan flop. Each tile has two balanced chains. The top has 17
-chains: chain ``k`` (0 to 15) runs through a share of the top's ``clk`` flops
-and then tile ``k``'s two chains; chain 16 holds the ``clk_cfg`` flops. Clock
+chains: chain ``k`` (0 to 15) runs through tile ``k``'s two chains and then a
+share of the top's ``clk`` flops; chain 16 holds the ``clk_cfg`` flops. Clock
 gates take ``scan_en`` on their test enable. No chain ends on a synchronizer
 stage. A chain hop between tiles has the link's hold hazard in ``shift`` and
 gets the same guard.
