@@ -28,7 +28,7 @@ output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.100, 0.450]
+input_ns = [-0.060, 0.450]
 
 [[timing.port]]
 name = "scan_in*"
