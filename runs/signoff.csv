@@ -5,35 +5,35 @@ musca_tile,bench_lanes,6
 musca_tile,bench_load_end_ns,8884.5
 musca_tile,bench_load_start_ns,34.4
 musca_tile,bench_pass_cycles,4864
-musca_tile,cell_area_um2,2956.74
+musca_tile,cell_area_um2,2962.85
 musca_tile,core_area_um2,5231.77
 musca_tile,die_area_um2,5555.33
 musca_tile,excepted_endpoints,0
 musca_tile,exceptions,2
-musca_tile,hold_slack_ns,0.008574
+musca_tile,hold_slack_ns,0.01379
 musca_tile,period_ns,0.9042
-musca_tile,power_mw,10.8285
-musca_tile,setup_slack_ns,0.01169
+musca_tile,power_mw,10.8961
+musca_tile,setup_slack_ns,0.040758
 musca_tile,synth_cells,18083
 musca_tile,timed_endpoints,11580
-musca_tile,wire_length_um,102312
+musca_tile,wire_length_um,104178
 musca_top,bench_idle_end_ns,90968.2
 musca_top,bench_idle_start_ns,88256.2
 musca_top,bench_lanes,6
 musca_top,bench_load_end_ns,69743.1
 musca_top,bench_load_start_ns,52154.9
 musca_top,bench_report_cycles,19474
-musca_top,cell_area_um2,4013
+musca_top,cell_area_um2,3959.29
 musca_top,core_area_um2,137582
 musca_top,die_area_um2,139455
 musca_top,excepted_endpoints,462
 musca_top,exceptions,9
-musca_top,hold_slack_ns,0.012712
+musca_top,hold_slack_ns,0.011396
 musca_top,max_delays_ns,14.9732
 musca_top,period_ns,0.9042
-musca_top,power_mw,230.799
+musca_top,power_mw,231.812
 musca_top,report_lane_cycles,116844
-musca_top,setup_slack_ns,0.034847
-musca_top,synth_cells,16577
+musca_top,setup_slack_ns,0.057416
+musca_top,synth_cells,16596
 musca_top,timed_endpoints,33571
-musca_top,wire_length_um,365113
+musca_top,wire_length_um,373845
