@@ -258,8 +258,8 @@ Mutant survivors
 ----------------
 
 Sign-off's mutant run of the top draws 30 mutants over all modules and must
-catch 26. The draw at six lanes (whole run of commit 913721f) catches 25 and leaves five
-survivors. None of them changes what the ports see under any input that the
+catch 26. The draw at six lanes (whole run of commit 913721f, and every run since)
+catches 25 and leaves five survivors. None of them changes what the ports see under any input that the
 specification allows, so no test can catch them, and the design is not
 changed for them.
 
@@ -283,4 +283,17 @@ changed for them.
   tile's clock, but sign-off does not let a testbench reach inside the
   design. The tile's own testbench does catch a tile whose root gate stays
   open, because it drives ``link_in`` while the tile sleeps.
+
+Two of the five are of the classes that sign-off replaces by its own
+analysis: the collector's label swap (an equivalence proof) and the inverted
+test enable (set aside, since ``[[inserted]]`` holds ``scan_en`` at 0). On the
+sixteen-tile design that analysis ends undecided. Raising ``patience`` to 16
+and 64 did not change the limits the analysis ran under, and the tally stayed
+at 25 (``runs/musca_top_mutant_patience.rst``). Two checks of our own stand
+in for them and run in CI: ``make survivor-collector`` proves the collector
+equal from reset to the mutant with ``owner[1]`` inverted, and
+``make survivor-root-gate`` shows that every tile's root gate takes
+``scan_en`` on its test pin with no logic between, so that with ``scan_en``
+at 0 the mutant only raises that pin. Each was seen to fail on a planted
+fault.
 
