@@ -1,77 +1,392 @@
 Integration notes
 =================
 
-These notes are for the team that places ``musca_top`` in the modem. The
-block's behaviour at its ports is in the interface description, and its
-internal plan in the specification. What follows is what chip integration
-needs to connect, time and power it.
+``musca_top`` goes into the modem as one hard macro of 657.126 x 212.22 um
+(139,455.3 um2, 3.10:1 wide). It holds sixteen ``musca_tile`` macros and eight
+SRAMs, routes on M1 to M7, and its abstract blocks those layers over the whole
+outline, so the chip routes across it on M8 and M9 only. Its behaviour at the
+ports is in *Musca-CQI interface*, and its plan in *Musca-CQI specification*
+and *Floorplan of musca_top*. These notes give what the chip needs to place,
+power, clock, time and test it.
 
-Hand-off views
---------------
+Unless a line says otherwise, figures come from the layout of the last whole
+sign-off run of the top in release 1.0 (commit 6160c92): its routed DEF,
+sign-off's reports,
+and flat timing of both levels (``make check-flat-timing``). Figures that rest
+on the SRAM models are estimates, and are marked so.
 
-======================================  ==========================================================
-view                                    made by
-======================================  ==========================================================
-top GDS (tiles and SRAMs merged)        ``make top``, ``build/musca_top/6_final.gds``
-top DEF, netlist, SPEF                  ``make top``, ``build/musca_top/6_final.{def,v,spef}``
-tile GDS, LEF                           ``make tile``, ``build/musca_tile/6_final.gds``,
-                                        ``build/musca_tile/views/musca_tile.lef``
-tile Liberty at SS, TT and FF           ``make tile``, ``build/musca_tile/views/musca_tile_{ss,tt,ff}.lib``
-tile netlist and SPEF                   ``make tile``, ``build/musca_tile/6_final.{v,spef}``
-constraints by mode                     ``constraints/musca_top.sdc``, ``constraints/musca_tile.sdc``
-                                        (``sdc_mode`` = ``func`` or ``shift``)
-comparison of views against flat        ``make check-views-vs-flat``, ``build/checks/views_vs_flat.rst``
-======================================  ==========================================================
+Pins
+----
 
-Nothing built is committed. Every view is rebuilt from the sources by make.
-The tile's Liberty views were each written in a session with one corner and
-from the constraints without a driving cell on the ports, so their arcs hold
-only the tile's own delays.
+Signal pins lie on the west and north edges only, each 0.024 x 0.084 um at
+the die edge and centred on a routing track. The tracks of both pin layers
+have a 0.048 um pitch with a 0.012 um offset from the die origin, and the pin
+script keeps neighbouring pins at least 0.288 um (six tracks) apart.
 
-Clocks and resets
------------------
+=====  =====  ======  ==========================================================
+edge   layer  pins    ports
+=====  =====  ======  ==========================================================
+west   M4     99      estimate stream
+north  M5     145     everything else
+east          0
+south         0
+=====  =====  ======  ==========================================================
 
-``clk`` (904.2 ps) and ``clk_cfg`` (4,069 ps) are asynchronous and enter on
-the north edge, ``clk`` above the middle of the tile array. The block's own
-tree from ``clk`` reaches the tile clock pins in about 200 ps and every flop
-within about 380 ps at SS (flat timing on the routed design), so the parent
-tree sees one sink. ``rst_n`` and ``rst_cfg_n`` are synchronous to their own
-clocks, active low, and must be held for at least six ``clk`` cycles and two
-``clk_cfg`` cycles. In scan shift both resets must be held high.
+Along each edge the ports sit in groups, with positions in um from the
+south-west corner (``y`` on the west edge, ``x`` on the north edge):
 
-Port timing
------------
+=========================================================  =====  ====  ===================
+ports                                                      edge   pins  position (um)
+=========================================================  =====  ====  ===================
+``est_valid``, ``est_ready``, ``est_last``                 west   3     51.564 to 52.140
+``est_data[95:0]``                                         west   96    52.428 to 79.788
+``scan_in[16]``                                            north  1     2.028
+``rst_n``                                                  north  1     5.772
+``rpt_*``                                                  north  35    39.180 to 48.972
+``cfg_*``, ``clk_cfg``, ``rst_cfg_n``                      north  73    49.548 to 72.300
+``scan_out[16:0]``                                         north  17    82.668 to 87.276
+``scan_in[15:0]``                                          north  16    87.564 to 91.884
+``clk``                                                    north  1     371.004
+``scan_en``                                                north  1     371.964
+=========================================================  =====  ====  ===================
 
-Budgets are measured from the mean clock arrival at the block's registers:
-
-=====================  ======  ==========================  ======================
-ports                  edge    clock                       budget (in and out)
-=====================  ======  ==========================  ======================
-``est_*``              west    ``clk``                     45% of the period
-``rpt_*``              north   ``clk``                     50%
-``cfg_*``              north   ``clk_cfg``                 40%
-resets                 north   own clock                   40%
-``scan_*``             north   shift, 10 ns                50%
-=====================  ======  ==========================  ======================
-
-Every input is assumed driven by a BUFx4 of the L flavour and every output
-loaded with 5 fF.
+The pin script fixes the groups and leaves the order inside them to the pin
+placer, which orders bits by their connections, so a bus is not in bit order
+and a port can move within its group's stretch of edge from one build to the
+next. The estimate
+stream lies between 2 um above the south-west corner and 2 um below the
+lowest SRAM of the west column (the curve store), next to the ingress. The
+report stream, the register port and the scan ports lie over the column's
+logic channels, from 2 um to 4 um past the column's east edge, and ``rst_n``
+within 6 um of the north-west corner. ``clk`` is on the M5 track nearest the
+middle of the tile array, above the root of the tree, and ``scan_en`` 20
+tracks east of it, because it fans out to all sixteen tiles. The exact place
+of every bit is in the LEF of the build that is handed over.
 
 Power
 -----
 
-The top has M7 straps as its supply pins (VDD and VSS) and a grid on M6 and
-M7 over the tiles' M5 straps. The 2% static drop per rail is shared as 0.8%
-inside a tile and 1.2% in the top, since the drops add. Each SRAM is taken at
-3 mW. The SRAMs are the platform's fakeram models, which have a typical view
-only and no layout, so every figure that rests on them (their timing with a
-10% derate, their power, their place in the GDS) is an estimate.
+VDD and VSS are the top's supply pins. Each is 121 vertical M7 straps,
+0.544 um wide at a 5.4 um pitch, running from ``y`` = 1.071 to 211.149 um. The
+VDD straps are centred at ``x`` = 3.72 + 5.4k um and the VSS straps 0.64 um
+west of them (k = 0 to 120), so the pairs cover the whole block, tiles and
+SRAMs included. The chip's grid lands on them from M8. Inside, the grid is:
 
-Test
+======  =========  ==============  ==================================================
+layer   width, um  pitch, um       use
+======  =========  ==============  ==================================================
+M1, M2  0.018      every row       cell rails
+M5      0.12       5.4             top's logic areas, joined to M2 and M6
+M5      0.12       2.7             over each SRAM, joined to its M4 rails and to M6
+M6      0.576      5.4             across the whole block, onto the tiles' M5 straps
+M7      0.544      5.4             supply pins
+======  =========  ==============  ==================================================
+
+A tile's own supply pins are 11 M5 straps a net, 0.12 um wide at 5.4 um.
+
+The specification's static IR limit is 2% of the supply per rail, shared as
+0.5% inside a tile and 1.5% in the top, because the two drops add. A cell in
+a tile sees the top's drop at the tile's straps plus the tile's own. Sign-off
+measures each level with an ideal supply on all of its own supply pins
+(at 0.7 V, so 1% is 7 mV), the tile in its own run on the same tile layout:
+
+=====  =====  ===================  ===================
+level  limit  VDD                  VSS
+=====  =====  ===================  ===================
+tile   0.5%   0.260% (1.82 mV)     0.273% (1.91 mV)
+top    1.5%   1.196% (8.37 mV)     1.175% (8.22 mV)
+sum    2%     1.46%                1.45%
+=====  =====  ===================  ===================
+
+The top's worst point lies in tile 4, at (405.996, 145.2) um. The two shares
+take the whole 2%, so none of it is left for the chip. The chip may assume
+that the block drops at most 2% below the voltage at its M7 pins (1.46% as
+measured), and any drop of its own grid down to those pins comes on top, out
+of the chip's own budget. The drops are estimates, because they rest on the
+SRAM power below.
+
+Sign-off's power analysis gives 231.8 mW at TT in the workload run of the
+testbench, with each tile at the 10.90 mW of the tile's own workload (an
+estimate, for the same reason).
+
+Clocks
+------
+
+========  ========  ==========================================  =============================
+clock     port      period                                      enters
+========  ========  ==========================================  =============================
+clk       clk       904.2 ps (1,105.92 MHz)                     north, ``x`` = 371.004 um
+clk_cfg   clk_cfg   4,069 ps (245.76 MHz), asynchronous to clk  north, ``x`` = 55.596 um
+========  ========  ==========================================  =============================
+
+Both run at 10 ns in scan shift. The block builds its own trees from the two
+pins: an H-tree along the middle channel to the sixteen tile clock pins, and
+the tree builder's tree for the top's registers and SRAMs, balanced to the
+tiles' flops.
+
+================================================  ====================  ===============  ===============  ====================
+figure                                            limit                 SS               FF               from
+================================================  ====================  ===============  ===============  ====================
+``clk`` to any tile clock pin                     245 ps                193.3 ps         120.8 ps         flat timing
+``clk`` to any tile flop                          595 ps                370.3 ps         228.2 ps         flat timing
+spread over all 48,481 ``clk`` flops              100 ps                73.6 ps          38.6 ps          flat timing
+``clk`` to the top's registers, mean                                    329.1 ps         206.0 ps         sign-off
+``clk`` port registers (485) from that mean       45.2 ps (5%)          34.2 ps          10.3 ps          sign-off
+``clk_cfg`` to its registers, mean                                      63.3 ps          37.4 ps          sign-off
+``clk_cfg`` port registers (35) from that mean    203.5 ps (5%)         0.8 ps           0.7 ps           sign-off
+================================================  ====================  ===============  ===============  ====================
+
+The first three limits are the specification's, and the 5% limits sign-off's.
+At SS the ``clk`` flops arrive between 335.0 ps (the tiles' reset register)
+and 408.6 ps (a register of the collector).
+
+The chip sees the block as one sink on each clock. Every port budget counts
+from the mean clock arrival at the block's registers, which is 329.1 ps after
+the ``clk`` pin at SS (250.3 ps at TT, 206.0 ps at FF) and 63.3 ps after the
+``clk_cfg`` pin (46.8 ps at TT, 37.4 ps at FF). The clock tree stage keeps the
+port registers close to that mean, and moves a branch of them one level up
+the tree when it arrives more than 35 ps late on average. The chip's tree must
+balance the block's clock pins against its own registers that talk to the
+ports with these insertions, so that those registers are clocked at the
+block's mean arrival. The Liberty views carry the insertion on both clock
+pins, so a tree builder that reads them can balance the block from them. Nothing inside
+the block needs balancing from outside.
+
+Resets
+------
+
+=============  ========  =================  ============================
+reset          clock     kind               shortest assertion
+=============  ========  =================  ============================
+``rst_n``      clk       active low, sync   6 ``clk`` cycles
+``rst_cfg_n``  clk_cfg   active low, sync   2 ``clk_cfg`` cycles
+=============  ========  =================  ============================
+
+Both resets are synchronous, because the kit's scan flops have no
+asynchronous reset. Each is timed as an input of its own clock (see the port
+budgets below), so the chip must drive it from logic on that clock, and the
+clock must run while it is asserted. ``rst_n`` is registered at the port and
+reaches the tiles through three more stages, and each tile registers it once
+more, which sets the six cycles.
+
+The two resets are independent, and no order between them is required.
+Either may be asserted or released first, or alone. ``rst_cfg_n`` never
+reaches the ``clk`` domain, and under ``rst_n`` the register port keeps its
+handshake, so a register access is neither lost nor acknowledged twice.
+*Musca-CQI interface*, section Resets, gives what each reset alone does. In scan shift both resets must be held high.
+
+Port timing
+-----------
+
+A port's budget is the time the chip may spend outside the block, counted
+from the block's mean clock arrival at its registers (see Clocks), as maximum
+input and output delay. The minimum delay is 0 on every port. Budgets are set
+as fractions of the period in the top's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - func
+     - shift (10 ns)
+   * - ``est_valid``, ``est_data``, ``est_last`` in, ``est_ready`` out
+     - west
+     - clk
+     - 45%, 406.9 ps
+     - 50%, 5,000 ps
+   * - ``rpt_ready`` in, ``rpt_valid``, ``rpt_data``, ``rpt_last`` out
+     - north
+     - clk
+     - 50%, 452.1 ps
+     - 50%, 5,000 ps
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_ack``,
+       ``cfg_rdata`` out
+     - north
+     - clk_cfg
+     - 40%, 1,627.6 ps
+     - 50%, 5,000 ps
+   * - ``rst_n``
+     - north
+     - clk
+     - 40%, 361.7 ps
+     - held at 1
+   * - ``rst_cfg_n``
+     - north
+     - clk_cfg
+     - 40%, 1,627.6 ps
+     - held at 1
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - clk
+     - 40%, 361.7 ps
+     - 50%, 5,000 ps
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - north
+     - clk_cfg
+     - 40%, 1,627.6 ps
+     - 50%, 5,000 ps
+   * - ``scan_en``
+     - north
+     - clk
+     - held at 0
+     - held at 1
+
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` also go straight into ``clk``
+registers, which sample them only after the synchronized request. The master
+holds them from before ``cfg_req`` rises until ``cfg_ack`` rises, so that
+path is bounded to one ``clk_cfg`` period (4,069 ps) rather than timed
+between the two clocks.
+
+The budgets assume a BUFx4_ASAP7_75t_L driving every input and 5 fF on every
+output, with a maximum transition of 200 ps. Both clocks carry 27 ps of setup
+and 8 ps of hold uncertainty, and cells and nets 5% early and late derates.
+
+Inside, the top relies on the tile's own budgets, which are set against the
+tile's mean arrival and derived from the link hop in *Tile constraints*:
+
+==============  ===========  ===========  ===================================
+tile port       min (ps)     max (ps)     modes
+==============  ===========  ===========  ===================================
+``link_in``     -100         200          all
+``link_out``    0            310          all
+``rst_n``       -60          450          all
+``scan_in``     -100         200          all
+``scan_out``    0            310          all
+``scan_en``     0            450          layout (held in func and shift)
+==============  ===========  ===========  ===================================
+
+Flat timing of the routed top checks the hops between tiles directly.
+
+SRAM models
+-----------
+
+====================================  ================  =====  ==========
+instances                             model             count  size (um)
+====================================  ================  =====  ==========
+``u_est_ram[0:5]``, ``u_result_ram``  fakeram_256x128   7      16.72 x 84
+``u_curve_ram``                       fakeram_256x64    1      16.72 x 42
+====================================  ================  =====  ==========
+
+The SRAMs are the platform's fakeram models. Their Liberty view has one
+typical corner (0.7 V, 25 C), so the top's constraints derate their cell
+delays by 10% early and late at every corner. They have no layout, so the
+top's GDS holds for each a cell with only its outline on the boundary layer
+(100/0), and sign-off takes them as black boxes. The chip must put real
+memories in their place, and then redo timing, DRC and LVS around them.
+
+The specification takes each SRAM at 3 mW. Sign-off's power and IR analyses
+add those 3 mW to what the Liberty view gives for the workload (about 3.1 mW),
+so each SRAM counts about 6.1 mW there. Every figure that rests on the SRAMs
+is an estimate: their timing, the paths to and from them in the views, the
+power and the IR drop, and the GDS at their places.
+
+Scan
 ----
 
-Every flop is a scan flop on one of 17 chains (``scan_in[k]`` to
-``scan_out[k]``). Chains 0 to 15 run through a few of the top's ``clk`` flops,
-tile ``k``'s two chains and the top's flops again. Chain 16 holds the
-``clk_cfg`` flops. ``scan_en`` is 0 in function. Transition test uses
-launch-on-capture, so ``scan_en`` never switches at speed.
+Every flop is a scan flop on one of 17 chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 15 start straight at tile ``k``'s first chain,
+run through its second chain and end on a run of the top's ``clk`` flops,
+whose last four are the ones nearest ``scan_out[k]``. The turnaround register
+``u_turn`` is split between chains 7 and 8. Chain 16 holds the ``clk_cfg``
+flops and ends on the one nearest ``scan_out[16]`` that is no synchronizer
+stage.
+
+=================  ========  =============  ==============================  ======
+chains             clock     tile flops     top flops                       total
+=================  ========  =============  ==============================  ======
+0                  clk       1,360 + 1,359  276                             2,995
+1 to 6, 9 to 15    clk       1,360 + 1,359  290                             3,009
+7                  clk       1,360 + 1,359  465 (175 of them ``u_turn``)    3,184
+8                  clk       1,360 + 1,359  466 (176 of them ``u_turn``)    3,185
+16                 clk_cfg                  37                              37
+=================  ========  =============  ==============================  ======
+
+The counts come from the routed netlists of both levels, following each scan
+input back to the flop output that drives it, and agree with the placement
+logs. In all the chains hold 48,518 flops, 16 x 2,719 in the tiles and 5,014
+in the top.
+
+In shift, ``scan_en`` is 1, both clocks run at 10 ns and both resets are held
+high, so a full load takes 3,185 shift cycles (31.85 us). In function
+``scan_en`` is 0. Clock gates take ``scan_en`` on their test enable. At-speed
+transition test uses launch-on-capture, so ``scan_en`` never switches at
+speed and the capture paths are the ones that function mode times. No chain
+mixes the two clocks, so there are no lockup latches, and a pattern pulses
+one domain at speed.
+
+``scan_in[0]`` to ``scan_in[15]`` reach no flop of the top, so they are timed
+in shift only. In function they reach only the scan inputs of tile flops,
+which ``scan_en`` = 0 deselects, and the function mode cuts them
+(``make scan-in-proof`` proves this on the tile's netlist).
+
+Hand-off views
+--------------
+
+After a whole sign-off of both levels, ``make handoff`` collects the views of
+each level in ``build/handoff/musca_tile/`` and ``build/handoff/musca_top/``,
+with file names that start with the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - ``<level>.gds``
+     - routed layout with the kit's cells merged, the top's also with the
+       tiles' layouts and the SRAM outline cells
+     - ``make tile``, ``make top``
+   * - ``<level>.lef``
+     - abstract: outline, pins, supply straps, obstructions
+     - ``make views-tile``, ``make views-top``
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - Liberty timing views at SS, TT and FF, one corner a session, from the
+       constraints without the port drivers
+     - ``make views-tile``, ``make views-top``
+   * - ``<level>.v``
+     - final netlist with every placed cell
+     - ``make handoff``
+   * - ``<level>_logic.v``
+     - the same without fill, decap and tap cells
+     - ``make handoff``
+   * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - parasitics as sign-off extracted and timed them
+     - ``make signoff``
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode, with the port budgets resolved against this
+       layout's mean clock arrival
+     - ``make handoff``
+   * - ``MANIFEST.rst``
+     - every file with its content, make target, commit and sha256
+       (generated)
+     - ``make handoff``
+
+The LEF and Liberty views of both levels are also committed under
+``views/musca_tile/`` and ``views/musca_top/``. They are generated
+(``make update-views``), say so on their first line, and sign-off holds them
+equal to the views of each build.
+
+What the views leave out:
+
+* The LEF blocks M1 to M7 and the threshold implant layers over the whole
+  outline.
+* The Liberty views carry timing only. They have no power groups, so the
+  chip's power analysis must take the figures under Power, and no OCV
+  tables, so the user applies the 5% derate of the constraints.
+* Each Liberty view holds one mode, the layout mode of the constraints, which
+  has the function clocks and leaves ``scan_en`` free. Shift timing needs the netlist, the
+  parasitics and the shift constraints.
+* The top's Liberty views leave out every path exception with ``-through`` or
+  ``-to``, and the router's model writer warns of it. Every exception of the
+  top names ``-to``, so the views time, for example, ``cfg_we``, ``cfg_addr``
+  and ``cfg_wdata`` for setup and hold against ``clk``, and ``scan_in[15:0]``
+  at the ``clk`` period, where the block's constraints bound or cut those
+  paths. The views can therefore be tighter than the block. *Views against
+  flat timing* compares the top timed on the tile's views with flat timing.
+* The top's parasitics cover its own nets, with the tiles' in the tile's.
+  The kit has one set of extraction rules, so the three corner files hold
+  the same parasitics.
+* The SRAMs are models, and every view is an estimate where it rests on them
+  (see SRAM models).
