@@ -210,7 +210,8 @@ records beside this table give the paths, causes and fixes.
      - 0
      - 0 (deck: none beyond stock)
      - 27,193, 4,013.0 um2
-     - ``musca_top_signoff.txt``, ``flat_timing.txt``, ``views_vs_flat.rst``
+     - ``musca_top_signoff.txt`` and ``flat_timing.txt`` as of commit b302132,
+       ``views_vs_flat.rst``
    * - both levels from a fresh checkout, ``make signoff``
      - 4d67b6d (own checks at 8da0136)
      - tile SIGNOFF PASS, top SIGNOFF OPEN (mutants), own checks pass
@@ -221,4 +222,34 @@ records beside this table give the paths, causes and fixes.
      - 0 (deck: none beyond stock)
      - figures as the two rows above (record check 22 of 22)
      - ``musca_top_closure.rst``
-
+   * - top mutants alone at patience 16 and 64
+     - b302132
+     - ``--only mutants``: 25 of 30 at both, limits unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``musca_top_mutant_patience.rst``
+   * - tile, ``rst_n`` minimum -60 ps
+     - 2038a5b (layout of 7c5d4a8)
+     - whole sign-off: SIGNOFF FAIL (``sdc``, budget still declared at -100 ps)
+     - +40.8 ps
+     - 0
+     - +13.8 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 22,019, 2,962.8 um2
+     - ``musca_tile_reset_budget.rst``
+   * - release 1.0: fresh checkout, ``make signoff``, ``make handoff``, release runs
+     - 6160c92
+     - tile SIGNOFF PASS, top SIGNOFF OPEN (mutants), own checks pass; release runs: tile SIGNOFF PASS (faults 4 of 4), top SIGNOFF FAIL (mutants; faults 8 of 8)
+     - +40.8 ps, +57.4 ps
+     - 0
+     - +13.8 ps, +11.4 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - tile 22,019, 2,962.8 um2; top 3,959.3 um2 of cells
+     - ``release_1.0.rst``, ``musca_tile_signoff.txt``, ``musca_top_signoff.txt``,
+       ``flat_timing.txt``
