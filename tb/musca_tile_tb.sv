@@ -230,6 +230,32 @@ module musca_tile_tb;
     rst_n = 1'b1;
   endtask
 
+  // Three tones of pass 0 with rst_n falling `phase` cycles after the third,
+  // then the first two subbands of pass 1 from the first cycle after reset.
+  // Phase 12 leaves the Gram unit's element count at 3 through the reset.
+  task automatic reset_at_phase(int phase);
+    result_head = 0;
+    result_tail = 0;
+    upstream = 1'b1;
+    step(link_word(pass_fields[0], 8'd0, KIND_PASS, 1'b1));
+    idle(TONE_PERIOD / 2 - 1, 1'b1);
+    for (int tone = 0; tone < 3; tone++) begin
+      step(link_word(tone_fields[tone], 8'(tone), KIND_TONE, 1'b1));
+      idle(tone < 2 ? TONE_PERIOD - 1 : phase, 1'b1);
+    end
+
+    rst_n = 1'b0;
+    idle(3, 1'b0);
+    idle(3, 1'b1);
+    rst_n = 1'b1;
+    upstream = 1'b0;
+
+    result_head = 16;
+    send_pass(1, 32);
+    result_tail = 18;
+    drain();
+  endtask
+
   // watchdog
   initial begin
     #(period_ns * 60000.0);
@@ -311,6 +337,11 @@ module musca_tile_tb;
         result_head = 16;
         send_pass(1, 256);
         drain();
+
+        // rst_n at every phase of the tone period
+        for (int phase = 0; phase < TONE_PERIOD; phase++) begin
+          reset_at_phase(phase);
+        end
         idle(8, 1'b1);
         idle(20, 1'b0);
       end
