@@ -93,7 +93,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_eco.odb $(call stamp,$(TOP)_final,$(TOP_F
 	head -2 $(TOP_DIR)/reports/6_final_clock.rpt
 	head -4 $(TOP_DIR)/reports/6_final_timing.rpt
 
-$(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb flow/$(TOP)/extract.tcl
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb $(call stamp,$(TOP)_spef,flow/$(TOP)/extract.tcl)
 	EXTRACT_DEF=$(TOP_DIR)/6_final.def EXTRACT_SPEF=$@ TILE_LEF=$(TOP_TILE_LEF) $(EXTRACT) flow/$(TOP)/extract.tcl \
 		> $(TOP_DIR)/logs/6_spef.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_spef.log; exit 1; }
 
@@ -108,14 +108,14 @@ $(TOP_DIR)/fakeram_outline.gds: $(TOP_SRAM_LEFS)
 		[layout.create_cell(name).shapes(boundary).insert(db.DBox(0, 0, float(width), float(height))) for name, width, height in sizes]; \
 		layout.write(sys.argv[1])' $@ $^
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/fakeram_outline.gds $(TILE_DIR)/6_final.gds flow/lib/merge_gds.py
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/fakeram_outline.gds $(TILE_DIR)/6_final.gds $(call stamp,$(TOP)_gds,flow/lib/merge_gds.py)
 	$(GDS_MERGE) -rd def_file=$(TOP_DIR)/6_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TILE_LEFS) $(TOP_SRAM_LEFS) $(abspath $(TOP_TILE_LEF))" \
 		-rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(abspath $(TOP_DIR)/fakeram_outline.gds $(TILE_DIR)/6_final.gds)" \
 		-r flow/lib/merge_gds.py > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 	tail -1 $(TOP_DIR)/logs/6_gds.log
 
-$(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_final.odb flow/$(TOP)/picture.tcl
+$(TOP_DIR)/$(TOP).png: $(TOP_DIR)/6_final.odb $(call stamp,$(TOP)_picture,flow/$(TOP)/picture.tcl)
 	PICTURE_DEF=$(TOP_DIR)/6_final.def PICTURE_PNG=$@ TILE_LEF=$(TOP_TILE_LEF) \
 		$(VIEW) flow/$(TOP)/picture.tcl > $(TOP_DIR)/logs/6_picture.log 2>&1
 
