@@ -61,7 +61,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 45,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=held +seed=2",
