@@ -89,17 +89,17 @@ $(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_2_eco.odb $(call stamp,$(TILE)_final,$(TI
 	head -4 $(TILE_DIR)/reports/6_final_timing.rpt
 
 # GDS: the routed DEF with the kit's cell layouts merged in
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/lib/merge_gds.py
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb $(call stamp,$(TILE)_gds,flow/lib/merge_gds.py)
 	$(GDS_MERGE) -rd def_file=$(TILE_DIR)/6_final.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TILE_LEFS)" -rd cell_gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
 		-r flow/lib/merge_gds.py > $(TILE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_DIR)/logs/6_gds.log; exit 1; }
 	tail -1 $(TILE_DIR)/logs/6_gds.log
 
-$(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb flow/lib/extract.tcl
+$(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb $(call stamp,$(TILE)_spef,flow/lib/extract.tcl)
 	EXTRACT_DEF=$(TILE_DIR)/6_final.def EXTRACT_SPEF=$@ $(EXTRACT) flow/lib/extract.tcl > $(TILE_DIR)/logs/6_spef.log 2>&1 \
 		|| { tail -20 $(TILE_DIR)/logs/6_spef.log; exit 1; }
 
-$(TILE_DIR)/$(TILE).png: $(TILE_DIR)/6_final.odb flow/lib/picture.tcl
+$(TILE_DIR)/$(TILE).png: $(TILE_DIR)/6_final.odb $(call stamp,$(TILE)_picture,flow/lib/picture.tcl)
 	PICTURE_DEF=$(TILE_DIR)/6_final.def PICTURE_PNG=$@ $(VIEW) flow/lib/picture.tcl > $(TILE_DIR)/logs/6_picture.log 2>&1
 
 # hand-off views, one corner a session, from the SDC without port drivers
@@ -157,6 +157,7 @@ clean:
 
 include tools/top.mk
 include signoff/checks/checks.mk
+include eco/eco.mk
 
 # simulations of the project's own
 .PHONY: reset-xcheck link-latency scan-shift-tile scan-shift-top ci signoff
@@ -174,23 +175,35 @@ scan-shift-top:
 	BUILD=$(BUILD)/scan_shift/$(TOP) tests/scan_shift/run.sh "$(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v" $(TOP) 17
 
 # Checks of every change: sign-off's function checks on the RTL at both
-# levels, the tile's flow through placement with its layout rules and
-# equivalence, and the early constraint checks of both levels, the top's on
-# its synthesized netlist.
+# levels and on the ECO's patched copy, the tile's flow through placement with
+# its layout rules and equivalence, and the early constraint checks of every
+# configuration, the top's and the ECO's on their synthesized netlists.
 CI_CORES ?= 12
 ci:
+	$(MAKE) eco-source
+	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(ECO)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TOP)
 	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(TILE)
 	$(MAKE) ci-tile reset-xcheck link-latency survivors
 	$(MAKE) views-tile synth-top
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(TOP).early
+	$(MAKE) eco-synth
+	signoff run signoff/$(ECO).toml --early $(ECO_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(ECO).early
 
 # Every level rebuilt from the sources and signed off, tile first, then the
-# project's own checks.
+# project's own checks; then release 1.1's ECO on the rebuilt top, its
+# sign-off and the same checks on it.
+# Each step runs whatever the one before it gave, and the target fails at the
+# end if any of them failed.
 signoff: tile top
-	signoff run signoff/$(TILE).toml
-	signoff run signoff/$(TOP).toml
-	$(MAKE) own-checks scan-shift-tile scan-shift-top reset-xcheck link-latency survivors
+	status=0; \
+	signoff run signoff/$(TILE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k own-checks scan-shift-tile scan-shift-top reset-xcheck link-latency survivors || status=1; \
+	$(MAKE) eco || exit 1; \
+	signoff run signoff/$(ECO).toml || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
 
 # Stand-ins for two of the top's mutant survivors that sign-off's own analysis leaves undecided.
 # SURVIVOR_PATCH=tests/survivors/collector_owner_word.patch shows the proof failing on a mutant that
@@ -229,14 +242,15 @@ define handoff_level
 	$(foreach corner,SS TT FF,cp $(3)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
 endef
 
+# Release 1.1 hands off release 1.0's tile and the top as the ECO left it.
 .PHONY: handoff update-views
-handoff: tile top
-	@for level in $(TILE_SIGNOFF) $(TOP_SIGNOFF); do test -s $$level/parasitics/SS.spef \
+handoff: tile eco
+	@for level in $(TILE_SIGNOFF) $(ECO_SIGNOFF); do test -s $$level/parasitics/SS.spef \
 		|| { echo "handoff: no sign-off parasitics in $$level; run make signoff first"; exit 1; }; done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_level,$(TILE),$(TILE_DIR),$(TILE_SIGNOFF))
-	$(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SIGNOFF),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB))
-	python3 flow/lib/handoff_manifest.py $(HANDOFF)
+	$(call handoff_level,$(TOP),$(ECO_DIR),$(ECO_SIGNOFF),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB))
+	python3 flow/lib/handoff_manifest.py $(HANDOFF) $(TOP)=eco
 
 # The committed views are copies of the built ones, which sign-off holds equal.
 update-views: views-tile views-top

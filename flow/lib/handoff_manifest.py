@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Writes MANIFEST.rst of a hand-off folder: each file, what it is, its make target and commit, and its checksum.
 
-Usage: handoff_manifest.py HANDOFF_DIR
+Usage: handoff_manifest.py HANDOFF_DIR [LEVEL=BUILD ...]
+
+LEVEL=BUILD names the make target that built a level's files where it is not the level's own,
+as musca_top=eco for the top of release 1.1.
 """
 
 import hashlib
@@ -21,8 +24,8 @@ KINDS = [
 ]
 
 
-def describe(name, level):
-    short = level.replace("musca_", "")
+def describe(name, level, builds):
+    short = builds.get(level, level.replace("musca_", ""))
     for pattern, text, target in KINDS:
         found = re.search(pattern, name)
         if found:
@@ -33,9 +36,10 @@ def describe(name, level):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) < 2 or not all("=" in word for word in sys.argv[2:]):
         raise SystemExit(__doc__)
     root = pathlib.Path(sys.argv[1])
+    builds = dict(word.split("=", 1) for word in sys.argv[2:])
     commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
@@ -46,7 +50,7 @@ def main():
     rows = []
     for level_dir in sorted(p for p in root.iterdir() if p.is_dir()):
         for path in sorted(level_dir.iterdir()):
-            text, target = describe(path.name, level_dir.name)
+            text, target = describe(path.name, level_dir.name, builds)
             digest = hashlib.sha256(path.read_bytes()).hexdigest()
             rows.append((f"{level_dir.name}/{path.name}", text, target, digest))
     if not rows:

@@ -34,6 +34,9 @@ UTILIZATION_WINDOW := 3
 SLVT_LIMIT_PCT := 32
 IDLE_LIMIT_PCT := 15
 
+# the design whose RTL workload gives the activity (the ECO's checks name its own)
+DESIGN_JSON ?= designs/$(TOP).json
+
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 VIEW_SESSIONS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
 session_mode = $(word 1,$(subst _, ,$(1)))
@@ -86,7 +89,7 @@ check-utilization:
 # Activity comes from the RTL workload, mapped onto the routed top's and every tile's registers, and
 # power is taken flat at TT as sign-off takes it.
 check-idle-power:
-	SIM="$(SIM)" PNR="$(PNR)" OUT=$(CHECKS)/power_top TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	DESIGN_JSON=$(DESIGN_JSON) SIM="$(SIM)" PNR="$(PNR)" OUT=$(CHECKS)/power_top TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		TOP_SPEF=$(call check_top_spef,tt) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(call check_tile_spef,tt) \
 		TOP_SDC=$(TOP_SDC) CHECK_CORNER=tt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) signoff/checks/idle_power.sh
 
