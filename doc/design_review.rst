@@ -6,7 +6,8 @@ requirements alone, working concrete cases through it and recomputing its
 budgets. A second reading of the plan added cases C1 to C5. When the lane
 count went to six and the channel Gram unit was rescheduled, a third reading
 of the changed specification alone, with the reference model, added cases S1
-to S5. Each row gives the
+to S5. The reading of release 1.1's ECO plan added cases E1 to E5, and the
+review of release 1.0 added findings H1 to H3. Each row gives the
 failing case, its severity, the fix now in the specification (or why there is
 none), and the test or run that covers it. Runs are the testbench's runs by
 their plusargs (``test=NAME``); "flat timing" is the project's timing of the
@@ -230,6 +231,88 @@ whole hierarchy.
        not another report follows. The text now says so.
      - ``test=held``, ``test=workload`` (every report is checked, the last
        one included)
+   * - E1
+     - The shadow registers have no enable and load only through their
+       units' shadow clock gates. Back-off flops hung on any nearby clock leaf
+       would load every cycle, so a back-off written during report 1 would
+       reach report 1's own CQIs.
+     - serious
+     - Each new flop hangs on a clock leaf of its own copy's gate: the
+       register block's gate, the sequencer's shadow gate and the selector's
+       shadow gate. The sequencer is one of the places of change.
+     - ECO bench ``test=backoff`` (back-off written during reports) and
+       ``test=backoff_phase`` (written during the curve reads), on the RTL and
+       on the ECO's routed netlist; equivalence of the ECO's netlist with the
+       patched RTL
+   * - E2
+     - New flops left outside the scan chains make the saturated SINR unknown
+       in capture, so the threshold flops capture X in every pattern.
+     - serious
+     - The ECO stage swaps every new flop for its scan twin and stitches all
+       34 into chain 13 after its nearest clk flop, never after a
+       synchronizer stage.
+     - ``make scan-shift-eco`` (chain 13 at 3,043 flops); chain lengths in the
+       integration notes
+   * - E3
+     - Patching only RTL and testbench runs the new RTL against release 1.0's
+       model and cases, so no case sets a back-off and the subtractor and
+       saturation go untested.
+     - serious
+     - Model, case generator, cases and testbench are patched together in
+       ``eco/`` and the ECO bench reads the copy's cases. New runs cover back-off
+       0 with release 1.0's words, both signs, both saturation ends, writes
+       during a report and during the curve reads, and read-back of 0x7 and
+       the ID.
+     - ECO bench (eleven runs, ``test=workload`` at back-off 0 with release
+       1.0's expected words); its coverage and mutant checks
+   * - E4
+     - An ECO configuration built on the top's design file compares the ECO's
+       netlist with release 1.0's RTL, and a ``[frozen]`` table without
+       exceptions counts every swept gate and new flop.
+     - serious
+     - ``musca_top_eco`` has its own design file naming the patched copy,
+       ``files.synth`` naming the patched RTL's synthesis, a generated
+       ``except`` list of exactly the swept cells, the new clock sinks and
+       the one resized clock buffer, and goals on the ECO's size. ``make
+       eco-source``, run first by CI, writes the copy.
+     - the ECO configuration's whole run; CI on a clean checkout
+   * - E5
+     - Spare cells with tied inputs, placed for a change that does not exist,
+       break the rule that every cell serves the function.
+     - serious
+     - No spare cells. The next change is another functional ECO.
+     - the ECO stage's list of added cells (cone cells, registers, repair
+       buffers and hold delay cells, each on a net of the patch)
+   * - H1
+     - The top's port register skew rose from 15.0 to 34.2 ps when the top
+       was rebuilt on new tile views. Traced in both builds: 29 free-running
+       ingress control registers sit on three leaves under
+       ``clkbuf_10_0_0_clk`` (BUFx6f), whose parent also drives five SRAM clock
+       buffers that the tree step moved up after the builder had sized it.
+       The placement had moved those registers next to the estimate SRAMs.
+       The tile views and the SDC played no part.
+     - minor
+     - The ECO stage resizes ``clkbuf_10_0_0_clk`` to BUFx12f in place (listed
+       under the clock tree's exceptions).
+     - the ECO configuration's port skew item: 26.0 ps against 45.2 ps at SS in the
+       ECO's whole run, from 34.2 ps in release 1.0
+   * - H2
+     - The top bench's runs were seen at 24 to 28 s of a 30 s time-out.
+     - minor
+     - The design files give 45 s, so the slowest run keeps a third spare. The
+       installed sign-off command applies its own time-outs (10 minutes a run
+       on the RTL, 20 on a netlist, times patience), so the verdict does not
+       hang on this value.
+     - run times measured on the RTL, the synthesized and the routed netlist
+       (README, section Building)
+   * - H3
+     - The tile's four mutant survivors had no new tests.
+     - minor
+     - No sequence at the tile's ports, as the top drives them, reaches any of
+       the four. Each has its reason in the section Mutant survivors below.
+       The tile bench's ``test=rst_mid`` now also resets the tile at each of
+       the 19 phases of the tone period.
+     - tile mutant run (29 of 30 and 17 of 20, as in release 1.0)
 
 The third reading also checked the Gram schedule term by term (every term
 once, in link order, with the model's signs), the reuse of the tone register
@@ -295,5 +378,48 @@ equal from reset to the mutant with ``owner[1]`` inverted, and
 ``make survivor-root-gate`` shows that every tile's root gate takes
 ``scan_en`` on its test pin with no logic between, so that with ``scan_en``
 at 0 the mutant only raises that pin. Each was seen to fail on a planted
-fault.
+fault. The ECO's configuration draws the same 30 mutants from the patched
+copy and leaves the same five survivors, so the same reasons and stand-ins
+hold for release 1.1.
 
+
+The tile's own mutant run, over its RTL and its four testbench runs, catches
+29 of 30 over all modules and 17 of 20 in control logic, with one more in
+each draw proved equivalent (``--only design,bench,mutants`` on commit
+4c30b2c, the same draw and verdicts as the release build). Its four
+survivors change no output under any sequence that the top can send on
+``link_in``, so no test at the tile's ports can catch them. ``test=rst_mid``
+also resets the tile at each of the 19 phases of the tone period and checks
+the first two subbands after each reset. It drives the internal condition of
+the ``part_valid`` survivor below, and every survivor passes it.
+
+* Bit 4 of lane 3's term number stuck at 1 in the 64QAM last-term compare
+  (``g_lane[3].u_lane.last``) also marks terms 99 and 105 as last, so the
+  lane parks its 64QAM value twice more. Term 111 is parked in the cycle in
+  which the 64QAM fold starts, and the fold reads lane 3 four cycles later,
+  so it only ever sees the value of term 111. The lanes and the fold schedule
+  share one valid pipeline that the reset clears as a whole, so this holds
+  for any input, legal or not.
+* The result queue's push tests ``held_valid[1]`` instead of
+  ``held_valid[0]`` (``u_sums.held``), so a result that finishes while
+  another waits overwrites it instead of taking the second entry. This is the
+  top's ``held_valid[1]`` case seen from the tile. A result waits at most 16
+  cycles for an empty slot of its own, which no tile before it can fill, and
+  the next result comes 304 cycles later. Only a sequence that fills the
+  tile's own slots for more than 16 tones would show it.
+* Capture loses its priority over the shift into slot 0 of the ``R`` shift
+  register (``u_gram.slot``), so a tone captured while the previous tone is
+  still summed takes slot 1 in place of its first ``R`` value. Summing ends
+  nine cycles after a capture. Tone words are exactly ``TP`` = 19 cycles
+  apart, across pass boundaries as well, and a reset clears the summing, so
+  a capture never meets it.
+* ``part_valid`` in the Gram unit's back end is 1 in every cycle (the value
+  of its reset branch stuck at 1, which synthesis folds into the register's
+  input). The element stage then writes an element every cycle and raises
+  ``ready`` whenever the element index rests at 3. The index normally rests
+  at 0, and the extra writes of element 0 use the same sums and rank until
+  the lanes have taken the base values. A reset that lands on the third
+  element leaves the index at 3 (phase 12 of the sweep). The extra ``ready``
+  pulses then restart the lane count at 0 in every cycle until the next
+  tone's own elements move the index, so no fold starts, and that tone
+  rewrites every lane value before its folds read them.

@@ -13,7 +13,33 @@ Unless a line says otherwise, figures come from the layout of the last whole
 sign-off run of the top in release 1.0 (commit 6160c92): its routed DEF,
 sign-off's reports,
 and flat timing of both levels (``make check-flat-timing``). Figures that rest
-on the SRAM models are estimates, and are marked so.
+on the SRAM models are estimates, and are marked so. The next section gives
+what release 1.1 changes.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the CQI back-off register (``CQI_BACKOFF`` at 0x7, in
+*Musca-CQI interface*) to the top as a functional ECO on release 1.0's routed
+top. The ECO adds 34 registers and their logic in the north-west of the
+control column, keeps the place of every other cell and the clock tree, and
+routes only the nets that it changed. For the chip this means:
+
+* The top's netlist, GDS, parasitics, Liberty views and constraints with
+  resolved port budgets are new, written from the ECO's layout, and the
+  chip's timing, power and IR analyses must take them.
+* The top's LEF is written again from the same layout, and its pins and
+  outline are those of release 1.0. The chip's floorplan, pin routing and
+  supply connection therefore need no change.
+* The tile's GDS, LEF and Liberty views in the hand-off are release 1.0's.
+* Scan chain 13 is 34 flops longer (see Scan), so the top's test patterns
+  must be generated again.
+* ID reads revision 1 in bits [7:4], so software can tell the two releases
+  apart.
+
+The pins, port budgets, resets, clock periods and SRAM models are unchanged.
+The figures under Power and Clocks below are those of the release 1.1 build
+(Runs, section Release 1.1), and each table says where release 1.0's differed.
 
 Pins
 ----
@@ -107,7 +133,8 @@ SRAM power below.
 
 Sign-off's power analysis gives 231.8 mW at TT in the workload run of the
 testbench, with each tile at the 10.90 mW of the tile's own workload (an
-estimate, for the same reason).
+estimate, for the same reason). The ECO left both the power and the top's IR
+drop of release 1.0 unchanged to the figures given.
 
 Clocks
 ------
@@ -129,21 +156,24 @@ figure                                            limit                 SS      
 ================================================  ====================  ===============  ===============  ====================
 ``clk`` to any tile clock pin                     245 ps                193.3 ps         120.8 ps         flat timing
 ``clk`` to any tile flop                          595 ps                370.3 ps         228.2 ps         flat timing
-spread over all 48,481 ``clk`` flops              100 ps                73.6 ps          38.6 ps          flat timing
-``clk`` to the top's registers, mean                                    329.1 ps         206.0 ps         sign-off
-``clk`` port registers (485) from that mean       45.2 ps (5%)          34.2 ps          10.3 ps          sign-off
-``clk_cfg`` to its registers, mean                                      63.3 ps          37.4 ps          sign-off
-``clk_cfg`` port registers (35) from that mean    203.5 ps (5%)         0.8 ps           0.7 ps           sign-off
+spread over all 48,515 ``clk`` flops              100 ps                64.7 ps          35.4 ps          flat timing
+``clk`` to the top's registers, mean                                    329.2 ps         206.1 ps         sign-off
+``clk`` port registers (485) from that mean       45.2 ps (5%)          26.0 ps          10.3 ps          sign-off
+``clk_cfg`` to its registers, mean                                      63.6 ps          37.6 ps          sign-off
+``clk_cfg`` port registers (35) from that mean    203.5 ps (5%)         0.9 ps           0.8 ps           sign-off
 ================================================  ====================  ===============  ===============  ====================
 
 The first three limits are the specification's, and the 5% limits sign-off's.
 At SS the ``clk`` flops arrive between 335.0 ps (the tiles' reset register)
-and 408.6 ps (a register of the collector).
+and 399.7 ps (a register of the collector). Release 1.0's top had 48,481
+flops, a spread of 73.6 ps and a port register skew of 34.2 ps at SS. The
+ECO resized the buffer above the ingress control registers' leaves, which
+had come 34 ps late, and that brought both down.
 
 The chip sees the block as one sink on each clock. Every port budget counts
-from the mean clock arrival at the block's registers, which is 329.1 ps after
-the ``clk`` pin at SS (250.3 ps at TT, 206.0 ps at FF) and 63.3 ps after the
-``clk_cfg`` pin (46.8 ps at TT, 37.4 ps at FF). The clock tree stage keeps the
+from the mean clock arrival at the block's registers, which is 329.2 ps after
+the ``clk`` pin at SS (250.4 ps at TT, 206.1 ps at FF) and 63.6 ps after the
+``clk_cfg`` pin (47.0 ps at TT, 37.6 ps at FF). The clock tree stage keeps the
 port registers close to that mean, and moves a branch of them one level up
 the tree when it arrives more than 35 ps late on average. The chip's tree must
 balance the block's clock pins against its own registers that talk to the
@@ -293,20 +323,23 @@ whose last four are the ones nearest ``scan_out[k]``. The turnaround register
 flops and ends on the one nearest ``scan_out[16]`` that is no synchronizer
 stage.
 
-=================  ========  =============  ==============================  ======
-chains             clock     tile flops     top flops                       total
-=================  ========  =============  ==============================  ======
-0                  clk       1,360 + 1,359  276                             2,995
-1 to 6, 9 to 15    clk       1,360 + 1,359  290                             3,009
-7                  clk       1,360 + 1,359  465 (175 of them ``u_turn``)    3,184
-8                  clk       1,360 + 1,359  466 (176 of them ``u_turn``)    3,185
-16                 clk_cfg                  37                              37
-=================  ========  =============  ==============================  ======
+=======================  ========  =============  ==============================  ======
+chains                   clock     tile flops     top flops                       total
+=======================  ========  =============  ==============================  ======
+0                        clk       1,360 + 1,359  276                             2,995
+1 to 6, 9 to 12, 14, 15  clk       1,360 + 1,359  290                             3,009
+7                        clk       1,360 + 1,359  465 (175 of them ``u_turn``)    3,184
+8                        clk       1,360 + 1,359  466 (176 of them ``u_turn``)    3,185
+13                       clk       1,360 + 1,359  324 (34 new in release 1.1)     3,043
+16                       clk_cfg                  37                              37
+=======================  ========  =============  ==============================  ======
 
 The counts come from the routed netlists of both levels, following each scan
 input back to the flop output that drives it, and agree with the placement
-logs. In all the chains hold 48,518 flops, 16 x 2,719 in the tiles and 5,014
-in the top.
+logs. In all the chains hold 48,552 flops, 16 x 2,719 in the tiles and 5,048
+in the top. In chain 13 the ECO's 34 flops follow a flop of the top that is
+no synchronizer stage, and chain 8 stays the longest. Release 1.0 had 290
+top flops in chain 13 (3,009 in all), and 48,518 flops in all the chains.
 
 In shift, ``scan_en`` is 1, both clocks run at 10 ns and both resets are held
 high, so a full load takes 3,185 shift cycles (31.85 us). In function
@@ -362,6 +395,9 @@ with file names that start with the level:
      - every file with its content, make target, commit and sha256
        (generated)
      - ``make handoff``
+
+In release 1.1 the top's GDS, LEF and Liberty views come from the ECO's
+layout (``make eco``), and the tile's files are those of release 1.0.
 
 The LEF and Liberty views of both levels are also committed under
 ``views/musca_tile/`` and ``views/musca_top/``. They are generated

@@ -112,7 +112,8 @@ takes about ten ``clk_cfg`` cycles, more for a waiting curve write.
 ====  ===========  ====  ===========  =======================================================
 addr  name         kind  reset        content
 ====  ===========  ====  ===========  =======================================================
-0x0   ID           RO    0x4D4351nn   [31:8] identifier 0x4D4351, [7:4] 0, [3:0] LANES
+0x0   ID           RO    0x4D43511n   [31:8] identifier 0x4D4351, [7:4] revision 1,
+                                      [3:0] LANES
 0x1   STATUS       RO    0            [7:0] dropped reports, [15:8] reports sent mod 256,
                                       [16] bank 0 full, [17] bank 1 full, [18] report in
                                       progress
@@ -121,6 +122,8 @@ addr  name         kind  reset        content
 0x4   NOISE_64QAM  RW    0x0100       [15:0] noise scale N[2]
 0x5   MASK_LO      RW    0xFFFFFFFF   hypotheses 0 to 31 enabled
 0x6   MASK_HI      RW    0xFFFFFFFF   hypotheses 32 to 63 enabled
+0x7   CQI_BACKOFF  RW    0            [7:0] signed back-off in half-dB steps, taken from
+                                      each SINR before the thresholds
 0x8   CQI_THR0     RW    0x100800F8   THR[1] to THR[4], THR[k] in [8(k-1)+7:8(k-1)]
 0x9   CQI_THR1     RW    0x30282018   THR[5] to THR[8]
 0xA   CQI_THR2     RW    0x50484038   THR[9] to THR[12]
@@ -131,13 +134,19 @@ addr  name         kind  reset        content
                                       CURVE_ADDR goes up by one (mod 256)
 ====  ===========  ====  ===========  =======================================================
 
-Unused bits and addresses 0x7 and 0xF read 0, and writes to them and to RO
-registers are ignored. The reset thresholds are ``THR[k] = 8k - 16``.
+Unused bits and address 0xF read 0, and writes to them and to RO registers
+are ignored. The reset thresholds are ``THR[k] = 8k - 16``. With six lanes
+ID reads 0x4D435116. How the back-off enters the CQI is in the
+specification, section SINR and CQI.
+
+Release 1.0 had no ``CQI_BACKOFF``. Address 0x7 read 0 and ignored writes
+there, and ID read 0 in [7:4] (0x4D435106).
 
 Configuration that the datapath uses is shadowed twice (see the
 specification). A write takes effect in the register at once and in the
-engine from the next report that starts after it. A report already started
-keeps the values it started with, through its selection.
+engine from the next report whose first pass word is sent after it. A report
+already started keeps the values it started with, through its selection. A
+read returns the register, never the copy that a running report uses.
 
 A ``CURVE_HI`` write that the ``clk`` side samples while the selector reads
 the curve store waits until the reads end, and is then performed and
@@ -212,6 +221,29 @@ the report words.
        its copy through its selection.
      - ``test=config`` (``STATUS`` shows a report in progress after each
        group of writes)
+   * - ``CQI_BACKOFF`` written while a report is computed
+     - The register changes at once. The back-off applies from the first
+       report whose first pass word is sent after the write, and the running
+       report keeps its copy through its selection. A write at the edge that
+       sends a first pass word applies from the report after that one.
+     - ECO bench ``test=backoff`` (each back-off written during the report
+       before the one it applies to)
+   * - ``CQI_BACKOFF`` written while the selector reads the curve store for
+       report N
+     - Report N keeps its back-off. When report N+1 had started before the
+       reads (its bank full and the formatter empty at the end of N's last
+       pass), the write applies from N+2. With the report stream held, N+1's
+       first pass word goes out during the reads, and the write applies from N+1 if it comes before
+       that word, else from N+2. When N+1 starts after the reads, the write
+       applies from N+1.
+     - ECO bench ``test=backoff_phase`` (a write during report 1's curve
+       reads that report 1 must not use and report 2 must)
+   * - ``CQI_BACKOFF`` read while a write to it is on the way
+     - Cannot overlap, because the port carries one access at a time. The
+       read returns the value of the last write performed before it (0 after
+       ``rst_n``), whatever the running report's copies hold.
+     - ECO bench ``test=backoff_read`` (read-back after every write, and 24
+       reads across ``rst_n``)
    * - register read while the register changes (``STATUS`` counts and bank
        bits)
      - The read returns every field as it stood in one ``clk`` cycle between

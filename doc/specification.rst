@@ -9,10 +9,10 @@ reports the best rank, PMI and subband CQI. It runs at 1,105.92 MHz (904.2 ps)
 on ASAP7 and is built as sixteen copies of one hardened tile, ``musca_tile``,
 under a control top, ``musca_top``, which holds the eight SRAMs.
 
-The ports, registers and transfer rules are in the interface description
-(``interface.rst``). This document covers the data flow, the arithmetic that
-the reference model fixes bit for bit, the link between top and tiles, the
-memories, clocks, resets, floorplan and power plan.
+The ports, registers and transfer rules are in *Musca-CQI interface*. This
+document covers the data flow, the arithmetic that the reference model fixes
+bit for bit, the link between top and tiles, the memories, clocks, resets,
+floorplan and power plan.
 
 A report from start to finish
 -----------------------------
@@ -39,8 +39,9 @@ the result store.
 
 During the next pass, the selector reads the finished pass's results, sums MI
 over the band, and keeps the best hypothesis. After the last pass it maps the
-winner's MI to SINR through the curve store, turns SINR into CQI with the
-thresholds, and hands five words to the report formatter.
+winner's MI to SINR through the curve store, lowers each SINR by the CQI
+back-off, turns it into CQI with the thresholds, and hands five words to the
+report formatter.
 
 ``LANES`` (package ``musca_pkg``, 3 to 6) is the number of pair-metric lanes a
 tile, and it is 6. A tone takes ``TP = ceil(112 / LANES)`` = 19 cycles, so a
@@ -239,11 +240,31 @@ SINR and CQI
   ``sh = (0, 1, 2)``. The curve word at address ``64m + (idx >> 3)`` holds
   eight signed 8-bit SINR values in half-dB steps, entry ``e`` in bits
   ``[8e+7:8e]``, and ``idx & 7`` picks the entry. The CQI is the number of
-  thresholds ``k = 1 to 15`` with ``SINR >= THR[k]`` (signed). A subband's
-  CQI uses ``v`` = the winner's packed field ``m*`` for that subband. The
-  wideband CQI uses ``v = W[m*] >> 4``. The selector reads the curve store
-  17 times a report, subbands 0 to 15 then wideband, and not at all when no
-  hypothesis is enabled.
+  thresholds ``k = 1 to 15`` with ``sat_8(SINR - BACKOFF) >= THR[k]``
+  (signed), where ``BACKOFF`` is the signed back-off in ``CQI_BACKOFF``
+  [7:0], also in half-dB steps. A positive back-off lowers the CQI. With the
+  reset thresholds (``THR[k] = 8k - 16``) an SINR of 40 (20 dB) gives CQI 7,
+  and a back-off of 6 (3 dB) brings it to 6. The saturation matters only at
+  the ends of the range: an SINR of 120 with a back-off of -10 gives 127,
+  where a plain 8-bit difference would wrap to -126 and give CQI 0.
+
+  A subband's CQI uses ``v`` = the winner's packed field ``m*`` for that
+  subband. The wideband CQI uses ``v = W[m*] >> 4``. The selector reads the
+  curve store 17 times a report, subbands 0 to 15 then wideband, and not at
+  all when no hypothesis is enabled, so such a report does not depend on the
+  back-off.
+
+  In the selector the SINR register feeds a 9-bit subtractor and the
+  saturation, and their result is registered before the fifteen threshold
+  compares. The subtractor is kept out of the curve read stage, where the
+  SRAM's clock-to-output takes most of the cycle. Each CQI therefore comes one
+  cycle later than in release 1.0, and a report with an enabled hypothesis
+  reaches the formatter one cycle later. The report words and their order are
+  unchanged.
+
+  Release 1.0 had no back-off and counted ``SINR >= THR[k]``. With
+  ``CQI_BACKOFF`` at 0 the two rules agree, so every report of release 1.1
+  then equals release 1.0's bit for bit.
 
 Digest
   The report's digest is the sum, modulo 2^32, of the 1,024 32-bit results of
@@ -383,12 +404,30 @@ Curve store
 Configuration shadows
 ---------------------
 
-The noise scales, hypothesis mask and CQI thresholds are shadowed twice. The
-first copy is taken when the sequencer sends a report's first pass word, and
-the noise scales in every pass word of the report come from it. The second
-copy takes the mask and thresholds from the first when the selector begins
-the report, and serves its selection to the end. A write during a report
-therefore applies from the next report that starts after it.
+The noise scales, hypothesis mask, CQI thresholds and CQI back-off are
+shadowed twice. The first copy is taken in the sequencer when it sends a
+report's first pass word, and the noise scales in every pass word of the
+report come from it. The second copy, in the selector, takes the mask,
+thresholds and back-off from the first in the cycle after the selector begins
+the report (when the report's pass-0 results are complete), and serves its
+selection to the end. Neither copy has an enable. Each loads only through its
+unit's shadow clock gate, which opens for one cycle a report.
+
+A write during a report therefore applies from the next report whose first
+pass word is sent after the write. A write performed at the edge that takes
+the first copy is not in it. Take a back-off written while the selector reads
+the curve store for report ``N``. Report ``N`` keeps the second copy taken
+when its selection began. When report ``N+1`` had already started (its bank
+was full and the formatter empty at the end of ``N``'s last pass), its first
+pass word went out before those reads, so the write applies from report
+``N+2``. When the report stream is held, ``N``'s curve reads and ``N+1``'s
+first pass both wait for the formatter to empty, and ``N+1``'s first pass
+word goes out during the reads, so the write applies from ``N+1`` if it comes
+before that word and from ``N+2`` otherwise. When ``N+1`` starts after the
+reads, the write applies from ``N+1``.
+
+Release 1.0 shadowed the noise scales, mask and thresholds in the same way,
+and had no back-off.
 
 Clocks, resets and modes
 ------------------------
@@ -489,6 +528,8 @@ gates take ``scan_en`` on their test enable. No chain ends on a synchronizer
 stage. A chain hop between tiles has the link's hold hazard in ``shift`` and
 gets the same guard.
 
+Release 1.1 adds 34 flops of the top to chain 13 (see `Release 1.1`_).
+
 Size
 ----
 
@@ -524,3 +565,35 @@ plan's 384,000 counted 23,000 a tile and 16,000 in the top, and the tile is
 smaller because its lanes reduce to shifts and adds
 ahead of one noise product, and because the first plan counted some 4,000
 cells of clock, scan and hold cells that come with the layout.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the CQI back-off (``CQI_BACKOFF``, under SINR and CQI) as a
+functional ECO on release 1.0's routed top. The tiles are not touched, and
+release 1.0's RTL and scripts stay as they are, so that make still rebuilds
+release 1.0's database. The change is a patch on a copy of the RTL, and a
+scripted stage copies the changed registers' fan-in cones into the routed
+top and removes the gates that no longer drive anything. The logic sits in
+the register block, the sequencer and the selector, in the north-west of the
+control column, and adds 34 registers:
+
+==============  =====  ===========================================  ============================
+unit            flops  content                                      clock
+==============  =====  ===========================================  ============================
+register block  8      ``CQI_BACKOFF``                              register block gate
+register block  1      access select of address 0x7                 ``clk``, ungated
+sequencer       8      first copy of the back-off                   sequencer shadow gate
+selector        8      second copy of the back-off                  selector shadow gate
+selector        9      saturated SINR and its valid bit             selector gate
+==============  =====  ===========================================  ============================
+
+Each new register hangs on a clock leaf of the gate in its row, so the clock
+tree keeps its buffers, and a copy on any other leaf would load every cycle
+and break the shadows. The new registers are scan flops, stitched into chain
+13, the ``clk`` chain nearest them, after a flop of the top that is no
+synchronizer stage. New cells go into free sites beside the logic they join,
+every other cell keeps its place, and only the changed nets are routed again.
+Ports, pins and outline are unchanged. No spare cells are placed, because
+every cell must serve the function, so the next change will again be a
+functional ECO.

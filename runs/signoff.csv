@@ -37,3 +37,23 @@ musca_top,setup_slack_ns,0.057416
 musca_top,synth_cells,16596
 musca_top,timed_endpoints,33571
 musca_top,wire_length_um,373845
+musca_top_eco,bench_idle_end_ns,91131.8
+musca_top_eco,bench_idle_start_ns,88419.8
+musca_top_eco,bench_lanes,6
+musca_top_eco,bench_load_end_ns,69906.8
+musca_top_eco,bench_load_start_ns,52318.5
+musca_top_eco,bench_report_cycles,19474
+musca_top_eco,cell_area_um2,3979.4
+musca_top_eco,core_area_um2,137582.2
+musca_top_eco,die_area_um2,139455.3
+musca_top_eco,excepted_endpoints,468
+musca_top_eco,exceptions,9
+musca_top_eco,hold_slack_ns,0.010754
+musca_top_eco,max_delays_ns,15
+musca_top_eco,period_ns,0.9042
+musca_top_eco,power_mw,231.8
+musca_top_eco,report_lane_cycles,116844
+musca_top_eco,setup_slack_ns,0.057439
+musca_top_eco,synth_cells,16680
+musca_top_eco,timed_endpoints,33707
+musca_top_eco,wire_length_um,380145.2
