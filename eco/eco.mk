@@ -124,9 +124,11 @@ link-latency-eco: eco-source
 
 eco-checks: eco-own-checks scan-shift-eco reset-xcheck-eco link-latency-eco
 
-# Cell maps of the ECO's area for the documents: removed cells in blue before, added cells in red after
+# Pictures for the documents: the routed top after the ECO, and cell maps of the ECO's area with the
+# removed cells in blue before and the added cells in red after
 .PHONY: doc-eco-pictures
-doc-eco-pictures: $(ECO_DIR)/area_after.png
+doc-eco-pictures: $(ECO_DIR)/area_after.png $(ECO_DIR)/$(TOP).png
+	convert $(ECO_DIR)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(ECO).png
 	python3 flow/$(ECO)/area_map.py $(TOP_DIR)/6_final.def $(ECO_DIR)/6_final.def $(ECO_DIR)/reports/5_3_backoff_added.rpt \
 		$(ECO_DIR)/reports/5_3_backoff_removed.rpt $(ECO_DIR)/reports/5_3_backoff_added.window \
 		doc/images/eco_area_before.png doc/images/eco_area_after.png $(ECO_LEFS)
