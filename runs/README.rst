@@ -253,3 +253,39 @@ records beside this table give the paths, causes and fixes.
      - tile 22,019, 2,962.8 um2; top 3,959.3 um2 of cells
      - ``release_1.0.rst``, ``musca_tile_signoff.txt``, ``musca_top_signoff.txt``,
        ``flat_timing.txt``
+   * - ECO, first whole sign-off of the back-off on the development build
+     - development tree before the last two fixes, not committed in that form
+     - whole sign-off: SIGNOFF FAIL (``frozen``: 4 cells moved; ``goals``;
+       ``record``: no row yet; ``mutants`` 25 of 30); equivalence, rtl,
+       gatesim, DRC, LVS and slack pass
+     - +57.4 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - top 3,979.4 um2 of cells; 381 added, 261 removed
+     - ``musca_top_eco.rst``
+   * - ECO, neighbours locked during the hold padding
+     - development tree with the sources of f9ce936, before they were committed
+     - ``--only frozen,slack,routing,goals``: frozen passes (0 moved), slack
+       and routing pass
+     - +57.4 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 381 added, 261 removed, 1 resized, 1,285 nets
+     - ``musca_top_eco.rst``
+   * - release 1.1: fresh checkout, ``make signoff``, ``make handoff``, release runs
+     - f9ce936
+     - tile SIGNOFF PASS, top SIGNOFF OPEN (mutants), ECO SIGNOFF OPEN
+       (mutants), own checks pass on both tops; release runs: tile SIGNOFF
+       PASS (faults 4 of 4), ECO SIGNOFF FAIL (mutants; faults 10 of 10)
+     - +40.8 ps, +57.4 ps, ECO +57.4 ps
+     - 0
+     - +13.8 ps, +11.4 ps, ECO +10.8 ps
+     - ECO: 1 gcell edge one track over, free tracks
+     - 0 (deck: none beyond stock)
+     - ECO: 381 added, 261 removed, 1 resized, 0 moved, 1,285 nets
+     - ``release_1.1.rst``, ``musca_top_eco_signoff.txt``,
+       ``musca_top_eco_release.txt``, ``musca_tile_release_1.1.txt``
