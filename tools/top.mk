@@ -6,18 +6,21 @@ TOP_SYNTH := $(BUILD)/synth/$(TOP)
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_SDC := constraints/$(TOP).sdc
 TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv) rtl/tile/$(TILE).sv
-TOP_FLOW := $(FLOW_LIB) flow/$(TOP)/settings.tcl flow/$(TOP)/setup.tcl $(TOP_SDC)
+TOP_FLOW := $(FLOW_LIB) flow/$(TOP)/settings.tcl $(if $(GRADE),flow/$(TOP)/settings_$(GRADE).tcl) flow/$(TOP)/setup.tcl $(TOP_SDC)
 TOP_TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
 TOP_TILE_LIB := $(TILE_VIEWS)/$(TILE)_ss.lib
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_LIB)
 TOP_SYNTH_CMD = $(SYNTH_TOOL) tools/synth_top.tcl
+# The grade's top is release 1.1's: the patched copy that eco-source writes in the grade's build folder.
+TOP_SOURCES = $(if $(GRADE),$(addprefix $(ECO_SRC)/,$(TOP_RTL)),$(TOP_RTL))
+TOP_SOURCE_STAMP := $(TOP_RTL) $(if $(GRADE),$(sort $(wildcard eco/*.patch)))
 
 .PHONY: top views-top synth-top floorplan-top place-top cts-top route-top eco-top final-top check-top early-top ci-top picture-top scan-in-proof
 
 # synthesis; the tile is a black box timed by its SS view
-$(TOP_SYNTH)/$(TOP).v: $(TOP_TILE_LEF) $(call stamp,$(TOP)_synth,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl)
+$(TOP_SYNTH)/$(TOP).v: $(TOP_TILE_LEF) $(if $(GRADE),$(BUILD)/eco/src/.patched) $(call stamp,$(TOP)_synth,$(TOP_SOURCE_STAMP) $(TOP_SDC) tools/synth_top.tcl)
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
-	SDC_MODE=layout $(TOP_SYNTH_CMD) $(TOP) $(TOP_SYNTH) $(TOP_SDC) "$(TOP_MACRO_LIBS)" $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 \
+	SDC_MODE=layout $(TOP_SYNTH_CMD) $(TOP) $(TOP_SYNTH) $(TOP_SDC) "$(TOP_MACRO_LIBS)" $(TOP_SOURCES) > $(TOP_SYNTH)/synth.log 2>&1 \
 		|| { tail -30 $(TOP_SYNTH)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative)' $(TOP_SYNTH)/synth.log
 
