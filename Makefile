@@ -10,8 +10,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
-BUILD := build
+# GRADE is empty for releases 1.0 and 1.1 (1,105.92 MHz). GRADE=g1229 builds the 1,228.8 MHz grade,
+# release 1.1's design implemented again at 813.8 ps, in a build folder of its own. The constraints
+# and the flow's settings read the grade from MUSCA_GRADE.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+ROOT_BUILD := build
+BUILD := $(ROOT_BUILD)$(if $(GRADE),/$(GRADE))
 STAMPS := $(BUILD)/stamps
+export MUSCA_GRADE := $(GRADE)
 
 # Stamps hold a hash of their files and are rewritten only when it changes, so stages follow content, not dates.
 stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(sort $(2)) | sha256sum | cut -c1-64); \
@@ -27,7 +34,7 @@ TILE := musca_tile
 TILE_SYNTH := $(BUILD)/synth/$(TILE)
 TILE_DIR := $(BUILD)/$(TILE)
 TILE_SDC := constraints/$(TILE).sdc
-TILE_FLOW := $(FLOW_LIB) flow/$(TILE)/settings.tcl flow/$(TILE)/setup.tcl $(TILE_SDC)
+TILE_FLOW := $(FLOW_LIB) flow/$(TILE)/settings.tcl $(if $(GRADE),flow/$(TILE)/settings_$(GRADE).tcl) flow/$(TILE)/setup.tcl $(TILE_SDC)
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: all tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile abstract-tile check-tile check-routed-tile equiv-tile early-tile ci-tile picture-tile clean
@@ -230,16 +237,18 @@ survivors: survivor-collector survivor-root-gate
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 
+# One level: design, layout folder, sign-off folder, further variables, and the hand-off folder's
+# name (the design's, unless a grade names it after its configuration).
 define handoff_level
-	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/logs
+	mkdir -p $(HANDOFF)/$(or $(5),$(1)) $(HANDOFF_WORK)/logs
 	$(foreach mode,func shift,FLOW_DIR=flow/$(1) FLOW_STAGE=handoff FLOW_INPUT=$(2)/6_final.odb \
 		FLOW_OUTPUT=$(HANDOFF_WORK)/$(1)_$(mode) FLOW_SDC_MODE=$(mode) HANDOFF_MODE=$(mode) \
-		HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SPEF=$(2)/6_final.spef SDC_FILE=constraints/$(1).sdc $(4) \
+		HANDOFF_DIR=$(HANDOFF)/$(or $(5),$(1)) HANDOFF_SPEF=$(2)/6_final.spef SDC_FILE=constraints/$(1).sdc $(4) \
 		$(PNR) flow/lib/stage.tcl > $(HANDOFF_WORK)/logs/$(1)_$(mode).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/logs/$(1)_$(mode).log; exit 1; };)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/views/$(1).lef $(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	$(foreach corner,SS TT FF,cp $(3)/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	cp $(2)/6_final.gds $(HANDOFF)/$(or $(5),$(1))/$(1).gds
+	cp $(2)/views/$(1).lef $(foreach corner,ss tt ff,$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(or $(5),$(1))/
+	$(foreach corner,SS TT FF,cp $(3)/parasitics/$(corner).spef $(HANDOFF)/$(or $(5),$(1))/$(1)_$(corner).spef &&) true
 endef
 
 # Release 1.1 hands off release 1.0's tile and the top as the ECO left it.
@@ -252,11 +261,53 @@ handoff: tile eco
 	$(call handoff_level,$(TOP),$(ECO_DIR),$(ECO_SIGNOFF),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB))
 	python3 flow/lib/handoff_manifest.py $(HANDOFF) $(TOP)=eco
 
+# The 1,228.8 MHz grade: release 1.1's layouts, which the grade's frozen tables start from, both grade
+# levels from their sources, their sign-off and the project's own checks on them. Each step runs
+# whatever the one before it gave, and the target fails at the end if any of them failed.
+.PHONY: signoff-g1229 grade-checks handoff-g1229
+signoff-g1229:
+	$(MAKE) tile eco
+	$(MAKE) GRADE=g1229 tile top
+	status=0; \
+	signoff run signoff/$(TILE)_g1229.toml || status=1; \
+	signoff run signoff/$(TOP)_g1229.toml || status=1; \
+	$(MAKE) GRADE=g1229 -k grade-checks || status=1; \
+	exit $$status
+
+# The project's own checks on a grade (GRADE=...): those of the top across the hierarchy, with the
+# activity of the patched RTL's workload at the grade's clock, the scan shift through every chain of
+# both levels, and the simulations of the patched RTL.
+grade-checks:
+	test -n "$(GRADE)" || { echo "grade-checks: give GRADE"; exit 1; }
+	$(MAKE) -k own-checks scan-shift-tile scan-shift-top reset-xcheck-eco link-latency-eco \
+		DESIGN_JSON=designs/$(TOP)_$(GRADE).json
+
+# Hand-off of the grade: the same files as release 1.1's, in build/g1229/handoff, with a manifest.
+handoff-g1229:
+	$(MAKE) GRADE=g1229 handoff-grade
+
+.PHONY: handoff-grade
+handoff-grade: tile top
+	test -n "$(GRADE)" || { echo "handoff-grade: give GRADE"; exit 1; }
+	@for level in $(TILE_SIGNOFF) $(TOP_SIGNOFF); do test -s $$level/parasitics/SS.spef \
+		|| { echo "handoff: no sign-off parasitics in $$level; run make signoff-$(GRADE) first"; exit 1; }; done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_level,$(TILE),$(TILE_DIR),$(TILE_SIGNOFF),,$(TILE)$(GRADE_SUFFIX))
+	$(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SIGNOFF),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB),$(TOP)$(GRADE_SUFFIX))
+	python3 flow/lib/handoff_manifest.py --grade $(GRADE) $(HANDOFF)
+
 # The committed views are copies of the built ones, which sign-off holds equal.
 update-views: views-tile views-top
 	mkdir -p views/$(TILE) views/$(TOP)
 	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_*.lib views/$(TILE)/
 	cp $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_*.lib views/$(TOP)/
+
+# The grade's tile views, committed as the flow writes them; sign-off holds them equal ([[rebuilt]]).
+.PHONY: update-views-g1229
+update-views-g1229:
+	$(MAKE) GRADE=g1229 views-tile
+	mkdir -p views/$(TILE)_g1229
+	cp $(ROOT_BUILD)/g1229/$(TILE)/views/$(TILE).lef $(ROOT_BUILD)/g1229/$(TILE)/views/$(TILE)_*.lib views/$(TILE)_g1229/
 
 # pictures for the documents, made from the routed layouts
 doc-pictures: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb

@@ -16,8 +16,18 @@ if {$sdc_mode ni {func shift layout}} {
     error "musca_top.sdc: unknown mode $sdc_mode"
 }
 
+# grade: empty for releases 1.0 and 1.1 (1,105.92 MHz), g1229 for the 1,228.8 MHz grade. Port
+# budgets below are shares of the period, so they follow it.
+if {![info exists grade]} {
+    set grade [expr {[info exists ::env(MUSCA_GRADE)] ? $::env(MUSCA_GRADE) : ""}]
+}
+set grade_periods {"" 904.2 g1229 813.8}
+if {![dict exists $grade_periods $grade]} {
+    error "musca_top.sdc: unknown grade $grade"
+}
+
 # clocks
-set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 904.2}]
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : [dict get $grade_periods $grade]}]
 set cfg_period [expr {$sdc_mode eq "shift" ? 10000.0 : 4069.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]

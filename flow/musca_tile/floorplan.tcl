@@ -14,8 +14,13 @@ set core_area [expr {$cell_area * $core_area_factor * $core_area_correction / $c
 
 set row_height 0.27
 set site_width 0.054
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
+if {[info exists core_size]} {
+    # a grade keeps the released outline, whatever its synthesis gives
+    lassign $core_size core_width core_height
+} else {
+    set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+    set core_height [expr {$row_height * round($core_width * $core_aspect / $row_height)}]
+}
 puts "synthesized cells [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -90,3 +90,8 @@ set eco_setup_margin 5
 # delay of each delay cell at FF on a short routed net (ps), and the ratio of SS to FF delay
 set eco_delay_cells {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 19 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 33}
 set eco_slow_factor 2.8
+
+# a grade's own settings, after release 1.1's
+if {[info exists ::env(MUSCA_GRADE)] && $::env(MUSCA_GRADE) ne ""} {
+    source [file dirname [info script]]/settings_$::env(MUSCA_GRADE).tcl
+}

@@ -55,7 +55,7 @@ foreach inst [dict values $tiles] {
 }
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_args
 set_propagated_clock [all_clocks]
 
 # The builder puts its root buffer wherever its sinks pull it, up to 100 um from the port, and the
@@ -181,10 +181,23 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$upper eq "NULL" || [$upper getNet] eq "NULL"} continue
         $input disconnect
         $input connect [$upper getNet]
+        lappend sram_grown_nets [$upper getNet]
         incr moved
         puts [format "cts: round %d, [[$pin getInst] getName] clocked %.1f ps after the registers' mean, moved up one level" $round $late]
     }
     if {!$moved} break
+}
+# A builder's buffer that the moves above gave SRAM buffers to drive was sized for its registers
+# alone, and the registers under it then arrive late (release 1.1's port register skew). Where
+# tree_upsize_after_moves is set, each such buffer becomes the trunk buffer.
+if {[info exists tree_upsize_after_moves] && $tree_upsize_after_moves && [info exists sram_grown_nets]} {
+    foreach net [lsort -unique $sram_grown_nets] {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![string match clkbuf* [$driver getName]] || $master eq $clock_trunk_buffer} continue
+        $driver swapMaster [[ord::get_db] findMaster $clock_trunk_buffer]
+        puts "cts: [$driver getName] drives moved SRAM buffers, $master now $clock_trunk_buffer"
+    }
 }
 estimate_parasitics -placement
 set register_mean [register_clock_mean]

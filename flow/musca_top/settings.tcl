@@ -78,6 +78,8 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_max_skew 40
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# further options of the tree builder
+set clock_tree_args {}
 set tile_pin_insertion_limit 245
 set insertion_limit 595
 set skew_limit 100
@@ -112,3 +114,8 @@ set eco_setup_margin 5
 # delay of each delay cell at FF on a short routed net (ps), and the ratio of SS to FF delay
 set eco_delay_cells {HB1xp67_ASAP7_75t_R 11 HB2xp67_ASAP7_75t_R 19 HB3xp67_ASAP7_75t_R 26 HB4xp67_ASAP7_75t_R 33}
 set eco_slow_factor 2.8
+
+# a grade's own settings, after release 1.1's
+if {[info exists ::env(MUSCA_GRADE)] && $::env(MUSCA_GRADE) ne ""} {
+    source [file dirname [info script]]/settings_$::env(MUSCA_GRADE).tcl
+}

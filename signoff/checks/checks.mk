@@ -1,8 +1,8 @@
 # Project checks across the hierarchy, beside sign-off. Included by the Makefile after the top's rules.
 
 CHECKS := $(BUILD)/checks
-TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE)
-TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+TILE_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(TILE)$(GRADE_SUFFIX)
+TOP_SIGNOFF ?= $(ROOT_BUILD)/signoff/$(TOP)$(GRADE_SUFFIX)
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # CHECK_FROM_FLOW=1 reads the flow's own netlists and extraction, as the planted faults of the

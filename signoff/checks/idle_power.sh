@@ -30,6 +30,9 @@ endmodule
 MODEL
 done
 design=${DESIGN_JSON:-designs/musca_top.json}
+# The workload runs, and its toggles count, at the compute clock of the configuration that is checked.
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+echo "idle_power: clk period $period ns from $design"
 {
   ls "$OUT"/models/*.v
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
@@ -37,7 +40,7 @@ design=${DESIGN_JSON:-designs/musca_top.json}
 } > "$OUT/files.f"
 
 # windows of the workload
-$SIM -f "$OUT/files.f" --top musca_tb +test=workload +seed=1 > "$OUT/windows.log" 2>&1 || true
+$SIM -f "$OUT/files.f" --top musca_tb +test=workload +seed=1 +period_ns=$period > "$OUT/windows.log" 2>&1 || true
 grep -q "BENCH PASS" "$OUT/windows.log" || { tail -5 "$OUT/windows.log"; echo "FAIL the workload did not pass"; exit 1; }
 windows=$(sed -n 's/^FIGURE \(\(load\|idle\)_\(start\|end\)_ns\) \([0-9.]*\)$/+\1=\4/p' "$OUT/windows.log" | tr '\n' ' ')
 
@@ -45,12 +48,12 @@ windows=$(sed -n 's/^FIGURE \(\(load\|idle\)_\(start\|end\)_ns\) \([0-9.]*\)$/+\
 # the first run did, since the dump is switched by time. The dump is about 900 MB and is deleted once read.
 echo signoff/checks/engine_dump.sv >> "$OUT/files.f"
 $SIM -f "$OUT/files.f" --top musca_tb --top musca_engine_dump +vcd_arrays +test=workload +seed=1 \
-  +engine_vcd="$OUT/engine.vcd" $windows > "$OUT/sim.log" 2>&1 || true
+  +engine_vcd="$OUT/engine.vcd" +period_ns=$period $windows > "$OUT/sim.log" 2>&1 || true
 grep -q "BENCH PASS" "$OUT/sim.log" || { tail -5 "$OUT/sim.log"; echo "FAIL the dumped workload did not pass"; exit 1; }
 grep '_ns ' "$OUT/windows.log" > "$OUT/windows.txt"
 grep '_ns ' "$OUT/sim.log" | cmp -s - "$OUT/windows.txt" || { echo "FAIL the dumped run moved the windows"; exit 1; }
 status=0
-python3 signoff/checks/engine_activity.py "$OUT/sim.log" "$OUT/engine.vcd" musca_tb.dut 0.9042 \
+python3 signoff/checks/engine_activity.py "$OUT/sim.log" "$OUT/engine.vcd" musca_tb.dut "$period" \
   "$TOP_NETLIST" "$TILE_NETLIST" "$OUT/activity" || status=$?
 rm -f "$OUT/engine.vcd"
 [ $status -eq 0 ]
