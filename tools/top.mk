@@ -43,7 +43,7 @@ $(TOP_DIR)/2_1_floorplan.odb: $(TOP_SYNTH)/$(TOP).v $(call stamp,$(TOP)_floorpla
 $(TOP_DIR)/2_2_macros.odb: $(TOP_DIR)/2_1_floorplan.odb $(call stamp,$(TOP)_macros,$(TOP_FLOW) flow/$(TOP)/macros.tcl)
 	$(call top_stage,macros,$<,$(basename $@))
 
-$(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_macros.odb $(call stamp,$(TOP)_pins,$(TOP_FLOW) flow/$(TOP)/pins.tcl)
+$(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_macros.odb $(call stamp,$(TOP)_pins,$(TOP_FLOW) flow/$(TOP)/pins.tcl $(if $(GRADE),views/$(TOP)/$(TOP).lef))
 	$(call top_stage,pins,$<,$(basename $@))
 
 $(TOP_DIR)/2_4_pdn.odb: $(TOP_DIR)/2_3_pins.odb $(call stamp,$(TOP)_pdn,$(TOP_FLOW) flow/$(TOP)/pdn.tcl)
