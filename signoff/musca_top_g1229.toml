@@ -4,9 +4,14 @@ patience = 4
 
 # The 1,228.8 MHz grade of the top: release 1.1's patched RTL, synthesized and laid out again at
 # 813.8 ps with the grade's tiles, in release 1.1's outline and pins
+# layout is the flow's stage that is judged: 6_final for sign-off, 3_place for the grid's first
+# check (-D layout=3_place with --only ir)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/g1229/synth/musca_top/musca_top.v"
-def = "build/g1229/musca_top/6_final.def"
+def = "build/g1229/musca_top/$layout.def"
 gds = "build/g1229/musca_top/6_final.gds"
 
 [[mode]]

@@ -284,12 +284,12 @@ report_port_registers $port_pins "balanced"
 
 # The turnaround register talks only to tiles 7 and 8, so its branch is balanced to their flops
 # (the clock pin plus the tile's own insertion) rather than to the column's registers. Its gate
-# moves up the tree a level at a time, at most twice, while the turn's flops arrive more than
+# moves up the tree a level at a time, at most turn_clock_rounds times, while the turn's flops arrive more than
 # turn_clock_late after the tiles' flops.
 set turn_pins [lmap pin [get_pins -hierarchical u_turn.*/CLK] { expr {[get_property $pin is_register_clock] ? $pin : [continue]} }]
 set turn_gate_pin [lindex [get_pins -hierarchical u_turn.u_gate*/CLK] 0]
 set turn_gate [sta::sta_to_db_inst [get_property $turn_gate_pin instance]]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $turn_clock_rounds} {incr round} {
     estimate_parasitics -placement
     set turn_arrival [expr {[tcl::mathop::+ {*}[lmap pin $turn_pins { get_property $pin arrival_max_rise }]] / [llength $turn_pins]}]
     set tile_arrival [expr {([get_property [get_pins u_tile\[7\].u_tile/clk] arrival_max_rise] + [get_property [get_pins u_tile\[8\].u_tile/clk] arrival_max_rise]) / 2 + $tile_flop_insertion}]

@@ -29,6 +29,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A grade keeps every signal pin of the released top where it is: each pin is placed from the
+# released LEF abstract, on its layer, with its shape, and the placer below is skipped.
+if {[info exists pin_source_lef]} {
+    set source [open $pin_source_lef]
+    set text [read $source]
+    close $source
+    set placed 0
+    foreach {whole name body} [regexp -all -inline -lineanchor {^  PIN (\S+)\n(.*?)^  END \1\n} $text] {
+        if {[regexp {USE (POWER|GROUND)} $body]} continue
+        if {![regexp {LAYER (\S+) ;\s+RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;} $body -> layer x0 y0 x1 y1]} {
+            error "pins: no shape for $name in $pin_source_lef"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+        incr placed
+    }
+    set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+    if {$placed != $signals} {
+        error "pins: $placed pins placed from $pin_source_lef, the design has $signals signal ports"
+    }
+    puts "pins: $placed pins placed as in $pin_source_lef"
+} else {
+
 # estimate stream below the result and curve stores, next to the ingress
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $pin_corner_gap [expr {$west_sram_bottom - $pin_corner_gap}]] \
     -pin_names [get_ports {est_*}]
@@ -49,6 +72,7 @@ set scan_en_x [expr {$clk_x + 20 * $track_pitch}]
 place_pin -pin_name scan_en -layer $pin_layer_north -location [list $scan_en_x $die_h] -force_to_die_boundary
 
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north -corner_avoidance $pin_corner_gap -min_distance $pin_min_distance
+}
 
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {

@@ -91,6 +91,7 @@ set port_clock_late 35
 set tile_flop_insertion 166
 # the turnaround's branch moves up one level when its flops are this much after the tiles' flops (ps)
 set turn_clock_late 15
+set turn_clock_rounds 2
 
 # timing repair after the tree
 set hold_margin 15
