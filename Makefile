@@ -184,7 +184,9 @@ scan-shift-top:
 # Checks of every change: sign-off's function checks on the RTL at both
 # levels and on the ECO's patched copy, the tile's flow through placement with
 # its layout rules and equivalence, and the early constraint checks of every
-# configuration, the top's and the ECO's on their synthesized netlists.
+# configuration, the top's and the ECO's on their synthesized netlists; for the
+# 1,228.8 MHz grade the early checks of the grade tile at placement and of the
+# grade top's synthesis against the committed grade tile views.
 CI_CORES ?= 12
 ci:
 	$(MAKE) eco-source
@@ -196,6 +198,11 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(TOP_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(TOP).early
 	$(MAKE) eco-synth
 	signoff run signoff/$(ECO).toml --early $(ECO_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(ECO).early
+	$(MAKE) GRADE=g1229 place-tile
+	signoff run signoff/$(TILE)_g1229.toml --early $(BUILD)/g1229/$(TILE)/3_place.def --out $(BUILD)/signoff/ci_$(TILE)_g1229.early
+	$(MAKE) GRADE=g1229 synth-top TOP_TILE_LEF=views/$(TILE)_g1229/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_g1229/$(TILE)_ss.lib
+	signoff run signoff/$(TOP)_g1229.toml --early $(BUILD)/g1229/synth/$(TOP)/$(TOP).v -D tile_views=views/$(TILE)_g1229 \
+		--out $(BUILD)/signoff/ci_$(TOP)_g1229.early
 
 # Every level rebuilt from the sources and signed off, tile first, then the
 # project's own checks; then release 1.1's ECO on the rebuilt top, its
@@ -275,11 +282,12 @@ signoff-g1229:
 	exit $$status
 
 # The project's own checks on a grade (GRADE=...): those of the top across the hierarchy, with the
-# activity of the patched RTL's workload at the grade's clock, the scan shift through every chain of
-# both levels, and the simulations of the patched RTL.
+# activity of the patched RTL's workload at the grade's clock, the top's pins and outline against
+# release 1.1's abstract, the scan shift through every chain of both levels, and the simulations of
+# the patched RTL.
 grade-checks:
 	test -n "$(GRADE)" || { echo "grade-checks: give GRADE"; exit 1; }
-	$(MAKE) -k own-checks scan-shift-tile scan-shift-top reset-xcheck-eco link-latency-eco \
+	$(MAKE) -k own-checks check-top-pins scan-shift-tile scan-shift-top reset-xcheck-eco link-latency-eco \
 		DESIGN_JSON=designs/$(TOP)_$(GRADE).json
 
 # Hand-off of the grade: the same files as release 1.1's, in build/g1229/handoff, with a manifest.

@@ -17,6 +17,24 @@ musca_tile,setup_slack_ns,0.040758
 musca_tile,synth_cells,18083
 musca_tile,timed_endpoints,11580
 musca_tile,wire_length_um,104178
+musca_tile_g1229,bench_idle_end_ns,8335.4
+musca_tile_g1229,bench_idle_start_ns,8009.8
+musca_tile_g1229,bench_lanes,6
+musca_tile_g1229,bench_load_end_ns,8000
+musca_tile_g1229,bench_load_start_ns,30.9
+musca_tile_g1229,bench_pass_cycles,4864
+musca_tile_g1229,cell_area_um2,2964.43
+musca_tile_g1229,core_area_um2,5231.77
+musca_tile_g1229,die_area_um2,5555.33
+musca_tile_g1229,excepted_endpoints,0
+musca_tile_g1229,exceptions,2
+musca_tile_g1229,hold_slack_ns,0.012784
+musca_tile_g1229,period_ns,0.8138
+musca_tile_g1229,power_mw,12.1313
+musca_tile_g1229,setup_slack_ns,0.040351
+musca_tile_g1229,synth_cells,18834
+musca_tile_g1229,timed_endpoints,11580
+musca_tile_g1229,wire_length_um,103375
 musca_top,bench_idle_end_ns,90968.2
 musca_top,bench_idle_start_ns,88256.2
 musca_top,bench_lanes,6
@@ -44,8 +62,8 @@ musca_top_eco,bench_load_end_ns,69906.8
 musca_top_eco,bench_load_start_ns,52318.5
 musca_top_eco,bench_report_cycles,19474
 musca_top_eco,cell_area_um2,3979.4
-musca_top_eco,core_area_um2,137582.2
-musca_top_eco,die_area_um2,139455.3
+musca_top_eco,core_area_um2,137582
+musca_top_eco,die_area_um2,139455
 musca_top_eco,excepted_endpoints,468
 musca_top_eco,exceptions,9
 musca_top_eco,hold_slack_ns,0.010754
@@ -56,4 +74,24 @@ musca_top_eco,report_lane_cycles,116844
 musca_top_eco,setup_slack_ns,0.057439
 musca_top_eco,synth_cells,16680
 musca_top_eco,timed_endpoints,33707
-musca_top_eco,wire_length_um,380145.2
+musca_top_eco,wire_length_um,380145
+musca_top_g1229,bench_idle_end_ns,83654.4
+musca_top_g1229,bench_idle_start_ns,81212.4
+musca_top_g1229,bench_lanes,6
+musca_top_g1229,bench_load_end_ns,64542.5
+musca_top_g1229,bench_load_start_ns,48705.3
+musca_top_g1229,bench_report_cycles,19474
+musca_top_g1229,cell_area_um2,4009.18
+musca_top_g1229,core_area_um2,137582
+musca_top_g1229,die_area_um2,139455
+musca_top_g1229,excepted_endpoints,468
+musca_top_g1229,exceptions,9
+musca_top_g1229,hold_slack_ns,0.011274
+musca_top_g1229,max_delays_ns,14.8828
+musca_top_g1229,period_ns,0.8138
+musca_top_g1229,power_mw,255.093
+musca_top_g1229,report_lane_cycles,116844
+musca_top_g1229,setup_slack_ns,0.058385
+musca_top_g1229,synth_cells,17123
+musca_top_g1229,timed_endpoints,33707
+musca_top_g1229,wire_length_um,378975

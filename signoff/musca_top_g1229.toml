@@ -8,6 +8,8 @@ patience = 4
 # check (-D layout=3_place with --only ir)
 [vars]
 layout = "6_final"
+# the grade tile's views; CI gives the committed copies (-D tile_views=views/musca_tile_g1229)
+tile_views = "build/g1229/musca_tile/views"
 
 [files]
 synth = "build/g1229/synth/musca_top/musca_top.v"
@@ -32,9 +34,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "musca_tile"
-lef = "build/g1229/musca_tile/views/musca_tile.lef"
+lef = "$tile_views/musca_tile.lef"
 gds = "build/g1229/musca_tile/6_final.gds"
-lib = { slow = "build/g1229/musca_tile/views/musca_tile_ss.lib", typical = "build/g1229/musca_tile/views/musca_tile_tt.lib", fast = "build/g1229/musca_tile/views/musca_tile_ff.lib" }
+lib = { slow = "$tile_views/musca_tile_ss.lib", typical = "$tile_views/musca_tile_tt.lib", fast = "$tile_views/musca_tile_ff.lib" }
 report = "build/signoff/musca_tile_g1229/report.json"
 
 [[inserted]]
@@ -109,6 +111,13 @@ build = '''python3 tests/faults/move_instance.py build/g1229/musca_top/6_final.d
 command = "make check-utilization GRADE=g1229"
 says = "channels: a channel of"
 needs = ["build/g1229/musca_tile/6_final.def", "build/g1229/musca_top/6_final.def"]
+release = true
+
+[[fault]]
+name = "top_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/g1229/musca_top/views/musca_top.lef 'cfg_ack' 0.048"
+command = "make check-top-pins GRADE=g1229"
+says = "lef_pins: 1 faults"
 release = true
 
 [[fault]]

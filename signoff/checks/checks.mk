@@ -97,6 +97,11 @@ check-tile-current:
 	$(foreach net,$(SUPPLY_NETS),python3 signoff/checks/tile_current.py $(CHECK_IR_DIR)/$(net).current.csv \
 		$(CHECK_TOP_DEF) $(CHECK_TILE_LEF) &&) true
 
+# A grade's top abstract against the released one: the outline and every pin, name, layer and shape.
+.PHONY: check-top-pins
+check-top-pins:
+	python3 flow/checks/lef_pins_equal.py views/$(TOP)/$(TOP).lef $(TOP_VIEWS)/$(TOP).lef
+
 own-checks: check-flat-timing check-views-vs-flat check-link-tracks check-vt-share check-utilization \
 	check-idle-power check-tile-current
 
