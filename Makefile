@@ -283,11 +283,11 @@ signoff-g1229:
 
 # The project's own checks on a grade (GRADE=...): those of the top across the hierarchy, with the
 # activity of the patched RTL's workload at the grade's clock, the top's pins and outline against
-# release 1.1's abstract, the scan shift through every chain of both levels, and the simulations of
+# release 1.1's abstract, the grid's drop on the first placement, the scan shift through every chain of both levels, and the simulations of
 # the patched RTL.
 grade-checks:
 	test -n "$(GRADE)" || { echo "grade-checks: give GRADE"; exit 1; }
-	$(MAKE) -k own-checks check-top-pins scan-shift-tile scan-shift-top reset-xcheck-eco link-latency-eco \
+	$(MAKE) -k own-checks check-top-pins check-grid scan-shift-tile scan-shift-top reset-xcheck-eco link-latency-eco \
 		DESIGN_JSON=designs/$(TOP)_$(GRADE).json
 
 # Hand-off of the grade: the same files as release 1.1's, in build/g1229/handoff, with a manifest.

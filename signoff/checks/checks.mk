@@ -102,6 +102,22 @@ check-tile-current:
 check-top-pins:
 	python3 flow/checks/lef_pins_equal.py views/$(TOP)/$(TOP).lef $(TOP_VIEWS)/$(TOP).lef
 
+# The top's static drop on its placed database, before routing lets sign-off judge it: the tiles at
+# their recorded sign-off power, the SRAMs at 3 mW, the top's cells at the timer's default activity.
+# An estimate: on routed layouts it read 1.56% where sign-off read 1.20% (release 1.1) and 1.05%
+# where sign-off read 1.33% (the grade), so it shows a grid at risk, not the sign-off figure.
+GRID_STAGE ?= 3_place
+GRID_TILE_POWER_MW ?= $(shell grep '^$(TILE)$(GRADE_SUFFIX),power_mw,' runs/signoff.csv | cut -d, -f3)
+.PHONY: check-grid
+check-grid:
+	test -n "$(GRID_TILE_POWER_MW)" || { echo "check-grid: no recorded power of $(TILE)$(GRADE_SUFFIX)"; exit 1; }
+	mkdir -p $(CHECKS)/grid
+	FLOW_DIR=flow/$(TOP) FLOW_STAGE=grid_check FLOW_CORNER=tt FLOW_INPUT=$(TOP_DIR)/$(GRID_STAGE).odb \
+		FLOW_OUTPUT=$(CHECKS)/grid/$(GRID_STAGE) SDC_FILE=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+		GRID_TILE_POWER_MW=$(GRID_TILE_POWER_MW) GRID_LIMIT_PCT=1.5 \
+		$(PNR) flow/lib/stage.tcl > $(CHECKS)/grid/$(GRID_STAGE).log 2>&1 || { tail -5 $(CHECKS)/grid/$(GRID_STAGE).log; exit 1; }
+	grep -E '^(FIGURE|grid_check)' $(CHECKS)/grid/$(GRID_STAGE).log
+
 own-checks: check-flat-timing check-views-vs-flat check-link-tracks check-vt-share check-utilization \
 	check-idle-power check-tile-current
 
