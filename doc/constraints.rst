@@ -135,3 +135,85 @@ tile's timing views must be written without the driver, because the view
 writer would add the clock driver's delay to every arc. Setting the variable
 ``no_port_drivers`` (or ``SDC_NO_PORT_DRIVERS``) before reading the file leaves
 it out.
+
+The 1,228.8 MHz grade
+---------------------
+
+The grade (``GRADE=g1229`` on make's command line, Tcl or environment
+variable ``grade`` or ``MUSCA_GRADE`` when the file is read) runs ``clk`` at
+813.8 ps. Uncertainty, derates, loads, drivers and the scan budgets stay as
+above. The link and reset budgets are taken again from the measured
+composition of the flat hop and reset path of release 1.1, because the
+released ones were never tight: at 813.8 ps a tile could use 587 ps behind
+``link_in`` and 477 ps ahead of ``link_out`` and still pass its own sign-off,
+while a hop has 786.8 ps in all.
+
+The measurements come from a rebuild of release 1.1 whose layouts give
+release 1.1's GDS digests (``runs/release_1.1_short_paths.rst``, made by
+``make short-paths``; flat sessions of ``make check-flat-timing``), with the
+flow's own extraction:
+
+==========================================================  ==========  ======
+release 1.1 at 904.2 ps                                     corner      ps
+==========================================================  ==========  ======
+worst link hop, flat (tile 3 to tile 4)                     SS setup    +69.3
+  of its data path: in the launching tile (clock to         SS          256.8
+  output included)
+  in the capturing tile                                     SS          487.0
+worst ``link_in`` path of the tile alone (200 ps budget)    SS setup    +96.1
+  of it, hold delay cells built for the -100 ps minimum     SS          325
+worst ``link_out`` path of the tile alone (310 ps budget)   SS setup    +226.1
+  the launching side's use: 877.2 - 310 - 226.1            SS          341.1
+tile clock pins, spread between the sixteen tiles           SS          1.7
+link hop hold, flat                                         FF          +188.6
+reset, flat                                                 SS setup    +245.8
+  the tile's part, pin to register (four hold delay cells)  SS          294.8
+reset hold, flat                                            FF          +104.2
+worst ``rst_n`` path of the tile alone (450 ps budget)      SS setup    +100.8
+==========================================================  ==========  ======
+
+Setup. Each tile times its half of the hop against its own mean clock
+arrival, so a launching tile that meets ``link_out``'s maximum D_out and a
+capturing tile that meets ``link_in``'s maximum D_in together spend at most
+(T - u - D_out) + (T - u - D_in). Flat timing allows T - u, plus what
+neither tile sees, delta: the difference between the two tiles' clock pins
+(1.7 ps), the 5% derates on the top's unshared tree below the H-tree's last
+common buffer (about 7 ps), and the real neighbour in place of the BUFx4
+driver and 5 fF load with the channel's wire (taken as 30 ps). So a hop that
+both tiles pass meets the period when D_in + D_out >= T - u + delta =
+813.8 - 27 + 40 = 826.8 ps. The split follows the measured hop: the
+capturing side's logic and buffers took about 256 ps once its hold delay
+cells are set aside, and the launching side took 341 ps, 183 ps of it in an
+inverter chain that timing repair had no reason to shorten. The grade gives
+the capturing tile 446.8 ps (D_in = 340 ps) and the launching tile 296.8 ps
+(D_out = 490 ps), 830 ps in all.
+
+Hold. ``link_out`` keeps a minimum of 0, so a launching tile's output changes
+no earlier than its mean arrival plus the hold uncertainty. A capturing tile
+that meets ``link_in``'s minimum D_min then holds the hop when D_min is at
+most the hold uncertainty plus the lead that the launching tile's clock can
+have over the capturing tile's at FF: the pin spread and the derates on the
+unshared tree, a few ps. The grade takes -30 ps, 38 ps of allowance. Release
+1.1's -100 ps left the flat hop 188.6 ps of hold at FF and cost the capturing
+tile 325 ps of delay cells at SS on its worst ``link_in`` path.
+
+Reset. The top's part of the reset path took 877.2 - 245.8 - 294.8 =
+336.6 ps from the tiles' mean arrival. The grade's ``rst_n`` maximum is 380 ps,
+that part with 40 ps for the grade's own top tree, and its minimum is 0:
+release 1.1's flat reset hold of +104.2 ps at FF leaves about 44 ps once the
+60 ps of the old minimum are given back.
+
+=========  =================  =================
+port       release 1.1 (ps)   grade g1229 (ps)
+=========  =================  =================
+link_in    -100 / 200         -30 / 340
+link_out   0 / 310            0 / 490
+rst_n      -60 / 450          0 / 380
+scan_in    -100 / 200         -100 / 200
+scan_out   0 / 310            0 / 310
+=========  =================  =================
+
+The turnaround and the head and tail registers are the top's own registers
+facing a tile, so their hold guards are the top's: its hold repair builds
+them with the grade tile's timing views, which no longer carry the
+capturing tile's 70 ps of extra guard.

@@ -7,7 +7,8 @@ budgets. A second reading of the plan added cases C1 to C5. When the lane
 count went to six and the channel Gram unit was rescheduled, a third reading
 of the changed specification alone, with the reference model, added cases S1
 to S5. The reading of release 1.1's ECO plan added cases E1 to E5, and the
-review of release 1.0 added findings H1 to H3. Each row gives the
+review of release 1.0 added findings H1 to H3, and the review of the plan
+for release 1.2, the 1,228.8 MHz grade, added findings P1 to P4. Each row gives the
 failing case, its severity, the fix now in the specification (or why there is
 none), and the test or run that covers it. Runs are the testbench's runs by
 their plusargs (``test=NAME``); "flat timing" is the project's timing of the
@@ -313,6 +314,53 @@ whole hierarchy.
        The tile bench's ``test=rst_mid`` now also resets the tile at each of
        the 19 phases of the tone period.
      - tile mutant run (29 of 30 and 17 of 20, as in release 1.0)
+   * - P1
+     - The released link budgets (``link_in`` at most 200 ps, ``link_out``
+       310 ps) were never tight: at 813.8 ps a tile could use 587 ps behind
+       ``link_in`` and 477 ps ahead of ``link_out`` and pass its own
+       sign-off, while a hop has 787 ps in all.
+     - serious
+     - The grade's link and reset budgets come from the measured
+       composition of release 1.1's flat hop and reset path, so that a tile
+       that meets them makes a hop that meets 813.8 ps (``link_in`` -30 /
+       340 ps, ``link_out`` 0 / 490 ps, ``rst_n`` 0 / 380 ps; *Tile
+       constraints*, section The 1,228.8 MHz grade).
+     - the grade tile's whole sign-off run against the new budgets; flat
+       timing of every hop of the grade at SS and FF (``make grade-checks
+       GRADE=g1229``)
+   * - P2
+     - The plan's table of short paths left out the head register to tile 0
+       and the tile's ``rst_n`` path.
+     - serious
+     - Every endpoint under 90.4 ps at SS in release 1.1's tile, top and
+       flat timing is listed by class, with what each class's worst path is
+       made of, before the grade was built (``make short-paths``). The
+       tile's ``rst_n`` path had +100.8 ps at 904.2 ps, so it was not under
+       the bound; at 813.8 ps with its old 450 ps budget it would have kept
+       about +10 ps, not the feared -50 ps.
+     - ``runs/release_1.1_short_paths.rst``; the same listing on the grade
+       (``runs/g1229_short_paths.rst``)
+   * - P3
+     - The idle power check passed a fixed 0.9042 ns to its activity script,
+       so the grade's idle share would be computed at the old clock.
+     - serious
+     - The check takes the first clock's period from the design file of the
+       configuration it checks (``DESIGN_JSON``), runs the workload at it
+       (``+period_ns``) and prints it; no other check of the project's own
+       reads a period.
+     - the grade's ``make check-idle-power`` (clk 0.8138 ns from
+       ``designs/musca_top_g1229.json``)
+   * - P4
+     - The limits held the die area only from above, and nothing held the
+       grade to the chip floorplan's hole.
+     - serious
+     - The locked limits hold the area from both sides, and each grade
+       configuration has a ``[frozen]`` table from release 1.1's final
+       layout of its level keeping ports, pins, pin order and outline. The
+       top's pin placer had moved 195 of 246 pins for the grade's netlist,
+       so the grade places every pin from release 1.1's abstract.
+     - the grade's goals and frozen checks; ``make check-top-pins
+       GRADE=g1229`` (outline and all 246 pins equal release 1.1's abstract)
 
 The third reading also checked the Gram schedule term by term (every term
 once, in link order, with the model's signs), the reuse of the tone register

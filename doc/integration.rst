@@ -41,6 +41,39 @@ The pins, port budgets, resets, clock periods and SRAM models are unchanged.
 The figures under Power and Clocks below are those of the release 1.1 build
 (Runs, section Release 1.1), and each table says where release 1.0's differed.
 
+Release 1.2: the 1,228.8 MHz grade
+----------------------------------
+
+Release 1.2 adds the grade ``g1229``: release 1.1's design built again for
+``clk`` at 813.8 ps (1,228.8 MHz), for a chip that keeps release 1.1's
+place for the engine. For the chip:
+
+* Outline, signal pins (edge, layer, track and order), supply pins on the M7
+  straps, obstructions by layer and the routing layers are release 1.1's: the
+  grade's top abstract has the same outline and all 246 signal pins equal to
+  release 1.1's (``make check-top-pins GRADE=g1229``), so floorplan, pin
+  routing and supply connection need no change.
+* Everything inside is new: netlists, GDS, parasitics, Liberty views and the
+  constraints of each mode, in ``build/g1229/handoff`` (``make
+  handoff-g1229``), and the chip's timing, power and IR analyses must take
+  them.
+* ``clk`` is 813.8 ps with the same uncertainty (27 ps setup, 8 ps hold) and
+  derates. The top's port budgets are the same shares of the period, so in
+  ps they shrink by a tenth: ``est_*`` 366.2 ps, ``rpt_*`` 406.9 ps, other
+  ``clk`` ports 325.5 ps. ``clk_cfg`` and its port budgets are unchanged.
+* Power on the TT workload is 255.1 mW at 813.8 ps (release 1.1: 231.8 mW at
+  904.2 ps), the SRAMs taken at 3 mW each as before. The top's static drop
+  is 1.33% against its 1.5% share (release 1.1: 1.20%), and the tile's own
+  0.29% against 0.5%.
+* Clock insertion at SS, flat: 186.7 ps to a tile clock pin (limit 245 ps),
+  361.0 ps to a tile flop (595 ps), skew across the hierarchy 57.3 ps
+  (100 ps), in the flow's extraction of the grade's development build.
+* Scan chains, their order and lengths follow the grade's own placement; the
+  test patterns must be generated for the grade's netlist.
+
+Figures of the grade's release build are in the README, section Release 1.2,
+and in ``runs/release_1.2.rst``. The rest of these notes describe release 1.1.
+
 Pins
 ----
 

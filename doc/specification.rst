@@ -597,3 +597,44 @@ every other cell keeps its place, and only the changed nets are routed again.
 Ports, pins and outline are unchanged. No spare cells are placed, because
 every cell must serve the function, so the next change will again be a
 functional ECO.
+
+Release 1.2: the 1,228.8 MHz grade
+----------------------------------
+
+Release 1.2 adds a speed grade, ``g1229``: release 1.1's function
+implemented again with ``clk`` at 813.8 ps (1,228.8 MHz, ten times the
+carrier rate), for a chip that needs the same engine in the same place of its
+floorplan. A report still takes 19,474 cycles, so it takes 15.85 us in place
+of 17.61 us. The tile is built from ``rtl/`` as released and the top from
+the patched copy that ``make eco-source`` writes, so the grade carries the
+CQI back-off. No RTL changes.
+
+What the grade keeps: the function and every cycle count, the register port
+at 245.76 MHz, scan shift at 100 MHz, 27 ps of setup and 8 ps of hold
+uncertainty, the top's port budgets as the same shares of the period, both
+outlines, every signal pin on its edge, layer and track (the top's placed
+from release 1.1's abstract), the supply pins, the SRAMs' places, the tile
+array and its channels, the insertion and skew limits of the clock tree, the
+IR shares and the SLVT ceiling.
+
+What it changes:
+
+* ``clk`` is 813.8 ps in both grade configurations, ``musca_tile_g1229``
+  and ``musca_top_g1229``, and in their design files, so that every bench
+  run, the power workload and the project's own checks see the grade's
+  clock.
+* The tile's link and reset budgets are taken again from the measured hop
+  (``link_in`` -30 / 340 ps, ``link_out`` 0 / 490 ps, ``rst_n`` 0 / 380 ps;
+  *Tile constraints*, section The 1,228.8 MHz grade). The capturing tile no
+  longer builds 70 ps of hold guard for the hop; the top builds the guards of
+  its own registers that face a tile.
+* Synthesis, sizing, placement and the clock trees are done again for the
+  new period: the tile has 21,928 cells with 15.5% SLVT (release 1.1: 9.7%),
+  the top's register tree is built with no skew on purpose and a placement
+  density of 0.70.
+* The tile's Liberty views are new (``views/musca_tile_g1229``), since its
+  arcs and budgets changed; its LEF pins and outline are release 1.1's.
+* Power rises with the clock: 255.1 mW for the top on the TT workload at
+  813.8 ps against release 1.1's 231.8 mW at 904.2 ps (+10.0%), and the
+  tile's own 12.1 mW against 10.9 mW. The top's static drop rises from 1.20%
+  to 1.33% of its 1.5% share, and the tile's is 0.29% of its 0.5%.
