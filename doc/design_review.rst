@@ -334,7 +334,7 @@ whole hierarchy.
      - serious
      - Every endpoint under 90.4 ps at SS in release 1.1's tile, top and
        flat timing is listed by class, with what each class's worst path is
-       made of, before the grade was built (``make short-paths``). The
+       made of, from a rebuild of release 1.1 (``make short-paths``). The
        tile's ``rst_n`` path had +100.8 ps at 904.2 ps, so it was not under
        the bound; at 813.8 ps with its old 450 ps budget it would have kept
        about +10 ps, not the feared -50 ps.

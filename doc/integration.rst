@@ -65,9 +65,10 @@ place for the engine. For the chip:
   904.2 ps), the SRAMs taken at 3 mW each as before. The top's static drop
   is 1.33% against its 1.5% share (release 1.1: 1.20%), and the tile's own
   0.29% against 0.5%.
-* Clock insertion at SS, flat: 186.7 ps to a tile clock pin (limit 245 ps),
-  361.0 ps to a tile flop (595 ps), skew across the hierarchy 57.3 ps
-  (100 ps), in the flow's extraction of the grade's development build.
+* Clock insertion at SS, flat: 191.1 ps to a tile clock pin (limit 245 ps),
+  367.8 ps to a tile flop (595 ps), skew across the hierarchy 62.0 ps
+  (100 ps), on sign-off's parasitics of the release 1.2 build (commit
+  85ca475). Port register skew 20.9 ps against 5% of the period, 40.7 ps.
 * Scan chains, their order and lengths follow the grade's own placement; the
   test patterns must be generated for the grade's netlist.
 

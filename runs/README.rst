@@ -289,3 +289,71 @@ records beside this table give the paths, causes and fixes.
      - ECO: 381 added, 261 removed, 1 resized, 0 moved, 1,285 nets
      - ``release_1.1.rst``, ``musca_top_eco_signoff.txt``,
        ``musca_top_eco_release.txt``, ``musca_tile_release_1.1.txt``
+   * - grade tile, first run at 813.8 ps
+     - development tree of 1e07132 (the same flow)
+     - whole sign-off: 29 passed, ``record`` without a row; then SIGNOFF
+       PASS with ``--record``
+     - +40.4 ps
+     - 0
+     - +12.8 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 21,928 cells, 15.5% SLVT, 57.2%
+     - ``musca_g1229.rst``
+   * - grade top, attempt 1: release 1.1's top settings
+     - development tree of 554f75f
+     - global route
+     - +18.0 ps (before repair)
+     - 0
+     - +15.0 ps
+     - 5 edges one track over (turnaround strip)
+     -
+     - 324 hold cells in the turnaround strip
+     - ``musca_g1229.rst``
+   * - grade top, attempt 2: no skew on purpose
+     - development tree of 554f75f with ``clock_max_skew 0``
+     - detailed route: 0 violations; pins not release 1.1's (195 of 246 moved)
+     - +25.8 ps (global route)
+     - 0
+     - +15.0 ps
+     - 0
+     - 0
+     - 2,700 hold cells
+     - ``musca_g1229.rst``
+   * - grade top, attempt 3: pins from release 1.1, turnaround gate 4 moves
+     - scratch copy of the flow, with the pins from release 1.1's abstract as in 07068a7
+     - global route
+     - +38.6 ps (after repair)
+     - 0
+     - +15.0 ps
+     - 1 edge one track over (between SRAM banks)
+     -
+     - 1,704 hold cells
+     - ``musca_g1229.rst``
+   * - grade top, attempt 4: density 0.70
+     - 07068a7
+     - whole sign-off: 29 passed, ``mutants`` 25 of 30, ``record`` without a
+       row; then ``--record``
+     - +58.4 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 17,123 synthesized, 1,892 hold cells
+     - ``musca_g1229.rst``
+   * - release 1.2: fresh checkout, ``make signoff-g1229``, ``make handoff-g1229``,
+       release runs, ``make signoff``, ``make handoff``
+     - 85ca475
+     - grade tile SIGNOFF PASS, grade top SIGNOFF OPEN (mutants), own checks
+       pass; release runs: grade tile SIGNOFF PASS (faults 4 of 4), grade top
+       SIGNOFF FAIL (mutants; faults 11 of 11); releases 1.0 and 1.1: see the
+       record
+     - tile +40.4 ps, top +58.4 ps
+     - 0
+     - tile +12.8 ps, top +11.3 ps
+     - 0 at both grade levels
+     - 0 (deck: none beyond stock)
+     - tile 21,928 cells; top 17,123 synthesized
+     - ``release_1.2.rst``, ``musca_tile_g1229_signoff.txt``,
+       ``musca_top_g1229_signoff.txt``, ``flat_timing_g1229.txt``,
+       ``handoff_g1229_manifest.rst``

@@ -2,8 +2,8 @@ The 1,228.8 MHz grade: building and closing
 ===========================================
 
 Development builds of the grade (``GRADE=g1229``) on the machine's build
-folder, before the release build. Release 1.1's short paths, listed before
-the grade's first run, are in ``release_1.1_short_paths.rst``; the same
+folder, before the release build. Release 1.1's short paths, read from a rebuild of release 1.1 at the start
+of the work, are in ``release_1.1_short_paths.rst``; the same
 listing on the grade's routed levels is ``g1229_short_paths.rst``. Figures
 marked "flow" are the flow's own timing on placement estimates or its own
 extraction; "sign-off" figures are from whole sign-off runs.
