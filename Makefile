@@ -321,3 +321,10 @@ update-views-g1229:
 doc-pictures: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.odb
 	convert $(TOP_DIR)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(TOP).png
 	convert $(TILE_DIR)/$(TILE).png -resize 260x -strip -colors 64 doc/images/$(TILE).png
+
+# pictures of the grade's routed levels for the documents
+.PHONY: doc-pictures-g1229
+doc-pictures-g1229:
+	$(MAKE) GRADE=g1229 final-tile final-top
+	convert $(ROOT_BUILD)/g1229/$(TOP)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(TOP)_g1229.png
+	convert $(ROOT_BUILD)/g1229/$(TILE)/$(TILE).png -resize 260x -strip -colors 64 doc/images/$(TILE)_g1229.png
