@@ -153,24 +153,23 @@ release 1.1's GDS digests (``runs/release_1.1_short_paths.rst``, made by
 ``make short-paths``; flat sessions of ``make check-flat-timing``), with the
 flow's own extraction:
 
-==========================================================  ==========  ======
-release 1.1 at 904.2 ps                                     corner      ps
-==========================================================  ==========  ======
-worst link hop, flat (tile 3 to tile 4)                     SS setup    +69.3
-  of its data path: in the launching tile (clock to         SS          256.8
-  output included)
-  in the capturing tile                                     SS          487.0
-worst ``link_in`` path of the tile alone (200 ps budget)    SS setup    +96.1
-  of it, hold delay cells built for the -100 ps minimum     SS          325
-worst ``link_out`` path of the tile alone (310 ps budget)   SS setup    +226.1
-  the launching side's use: 877.2 - 310 - 226.1            SS          341.1
-tile clock pins, spread between the sixteen tiles           SS          1.7
-link hop hold, flat                                         FF          +188.6
-reset, flat                                                 SS setup    +245.8
-  the tile's part, pin to register (four hold delay cells)  SS          294.8
-reset hold, flat                                            FF          +104.2
-worst ``rst_n`` path of the tile alone (450 ps budget)      SS setup    +100.8
-==========================================================  ==========  ======
+=========================================================  ========  ======
+release 1.1 at 904.2 ps                                    corner    ps
+=========================================================  ========  ======
+worst link hop, flat (tile 3 to tile 4)                    SS setup  +69.3
+its data path in the launching tile, clock to output in    SS        256.8
+its data path in the capturing tile                        SS        487.0
+worst ``link_in`` path of the tile alone (200 ps budget)   SS setup  +96.1
+of it, hold delay cells built for the -100 ps minimum      SS        325
+worst ``link_out`` path of the tile alone (310 ps budget)  SS setup  +226.1
+the launching side's use: 877.2 - 310 - 226.1              SS        341.1
+tile clock pins, spread between the sixteen tiles          SS        1.7
+link hop hold, flat                                        FF        +188.6
+reset, flat                                                SS setup  +245.8
+the tile's part, pin to register (four hold delay cells)   SS        294.8
+reset hold, flat                                           FF        +104.2
+worst ``rst_n`` path of the tile alone (450 ps budget)     SS setup  +100.8
+=========================================================  ========  ======
 
 Setup. Each tile times its half of the hop against its own mean clock
 arrival, so a launching tile that meets ``link_out``'s maximum D_out and a

@@ -34,18 +34,18 @@ power, tile workload at its clock          10.9 mW          12.1 mW
 Path classes of the tile at 813.8 ps (flow extraction, SS), against release
 1.1's slack less the 90.4 ps that the period loses:
 
-===================================  ===========  ===========  ==========
-class                                release 1.1  release 1.1  grade
-                                     at 904.2 ps  less 90.4    813.8 ps
-===================================  ===========  ===========  ==========
-lane multiply into the accumulators  +40.0        -50.4        +40.9
-u_acc to u_acc                       +40.6        -49.8        +48.9
-g_lane to g_lane                     +42.4        -48.0        +42.2
-u_gram to u_gram                     +47.0        -43.4        +42.1
-link_in port (grade budget 340 ps)   +96.1 (200)  --           +52.4
-link_out port (grade budget 490 ps)  +226.1 (310) --           +79.3
-rst_n (grade budget 380 ps)          +100.8 (450) +10.4        +271.4
-===================================  ===========  ===========  ==========
+===================================  =============  ===========  ==========
+class                                release 1.1    release 1.1  grade
+                                     at 904.2 ps    less 90.4    813.8 ps
+===================================  =============  ===========  ==========
+lane multiply into the accumulators  +40.0          -50.4        +40.9
+u_acc to u_acc                       +40.6          -49.8        +48.9
+g_lane to g_lane                     +42.4          -48.0        +42.2
+u_gram to u_gram                     +47.0          -43.4        +42.1
+link_in port (grade budget 340 ps)   +96.1 (200)    --           +52.4
+link_out port (grade budget 490 ps)  +226.1 (310)   --           +79.3
+rst_n (grade budget 380 ps)          +100.8 (450)   +10.4        +271.4
+===================================  =============  ===========  ==========
 
 The lane paths closed through synthesis for the shorter period, which spent
 SLVT on them (15.5% of cells against the 32% ceiling) and shortened them by
@@ -59,19 +59,51 @@ Top
 The top was judged at the clock tree and global route. Each attempt below
 started from the grade's synthesized top with the grade tile's views.
 
-========================================  ============  ============  ============  ============  ============
-figure                                    attempt 1     attempt 2     with release  attempt 3     attempt 4
-                                          (release      (no skew on   1.1's pins    (turnaround   (density
-                                          settings)     purpose)                    gate 4 moves) 0.70)
-========================================  ============  ============  ============  ============  ============
-tree levels / builder's latency (ps)      16 / 458-468  14 / 392-403  --            --            --
-top port registers' mean arrival (ps)     489           438           458           458           392
-turnaround flops against tiles' 408 ps    480           429           446           425           393
-hold cells in the turnaround strip /      324 / --      229 / 222     --            -- / 0        -- / 0
-  on the turnaround register's inputs
-global route                              5 edges over  clean         1 edge over   1 edge over   clean
-worst setup after global route repair     +18.0 ps      +25.8 ps      --            +38.6 ps      +50.1 ps
-========================================  ============  ============  ============  ============  ============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt 1: release 1.1's settings
+     - attempt 2: no skew on purpose
+     - attempt 2 with release 1.1's pins
+     - attempt 3: turnaround gate 4 moves
+     - attempt 4: density 0.70
+   * - tree levels / builder's latency (ps)
+     - 16 / 458-468
+     - 14 / 392-403
+     - --
+     - --
+     - --
+   * - top port registers' mean arrival (ps)
+     - 489
+     - 438
+     - 458
+     - 458
+     - 392
+   * - turnaround flops against the tiles' 408 ps
+     - 480
+     - 429
+     - 446
+     - 425
+     - 393
+   * - hold cells in the turnaround strip / on the turnaround register's inputs
+     - 324 / --
+     - 229 / 222
+     - --
+     - -- / 0
+     - -- / 0
+   * - global route
+     - 5 edges over
+     - clean
+     - 1 edge over
+     - 1 edge over
+     - clean
+   * - worst setup after global route repair
+     - +18.0 ps (before repair)
+     - +25.8 ps
+     - --
+     - +38.6 ps
+     - +50.1 ps
 
 * Attempt 1, release 1.1's top settings: at 813.8 ps the tree builder spent
   its 40 ps skew limit on timing and built 16 levels, so the top's registers
