@@ -1,5 +1,7 @@
 # Equivalence of a laid-out netlist with its RTL, scan held off.
-# Called from the Makefile with DESIGN, RTL, NETLIST, STAGES and OUT.
+# Called from the Makefile with DESIGN, RTL, NETLIST, STAGES and OUT. STAGES is the folder of
+# synthesis's stages, or of its hints where it inferred clock gates; the keys that the hints ask of
+# the job (clock_gates: as_enables) are added to it.
 
 include tools/tools.mk
 
@@ -30,7 +32,8 @@ prove:
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; } > $(OUT)/job.yaml
+	  echo "report_json: 'report.json'"; \
+	  sed -n 's/^# the job needs //p' $(STAGES)/hints.lec; } > $(OUT)/job.yaml
 	# The checker refuses links and inputs in its own folder: it runs in the real folder, inputs one below.
 	cd "$$(realpath $(OUT))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 

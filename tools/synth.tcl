@@ -30,6 +30,14 @@ set_keep_registers
 # units keep their names on the cells, for counts by unit; logic is still optimised across their borders
 set_keep_hierarchy -all -across
 
+# Clock gating (the low-power build): enables of at least CLOCK_GATE_MIN_BITS register bits become the
+# kit's integrated clock gate, ICGx1 in RVT as the RTL's own gates; the flow ties their test enable to
+# scan_en. The proof then needs synthesis's hints.
+set gating [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] && $::env(CLOCK_GATE_MIN_BITS) ne ""}]
+if {$gating} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
@@ -40,6 +48,10 @@ source $platform/setRC.tcl
 file mkdir $out/stages
 synthesize -stages $out/stages
 write_netlist -flat -paths $out/$top.v
+if {$gating} {
+    write_hints $out/hints
+    write_register_record -flat $out/registers.tsv
+}
 report_results
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 -group_path_count 20 > $out/paths.rpt
