@@ -20,6 +20,11 @@ BUILD := $(ROOT_BUILD)$(if $(GRADE),/$(GRADE))
 STAMPS := $(BUILD)/stamps
 export MUSCA_GRADE := $(GRADE)
 
+# The low-power build (GRADE=lp) gates register banks of at least clock_gate_min_bits bits with clock
+# gates that synthesis infers; the value stands in the grade's tile settings.
+TILE_GRADE_SETTINGS := $(if $(GRADE),flow/musca_tile/settings_$(GRADE).tcl)
+export CLOCK_GATE_MIN_BITS := $(if $(GRADE),$(shell sed -n 's/^set clock_gate_min_bits //p' $(TILE_GRADE_SETTINGS)))
+
 # Stamps hold a hash of their files and are rewritten only when it changes, so stages follow content, not dates.
 stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(sort $(2)) | sha256sum | cut -c1-64); \
 	[ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo $$sum > $(STAMPS)/$(1))$(STAMPS)/$(1)
@@ -41,7 +46,7 @@ TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(
 all: place-tile
 
 # synthesis
-$(TILE_SYNTH)/$(TILE).v: $(call stamp,$(TILE)_synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
+$(TILE_SYNTH)/$(TILE).v: $(call stamp,$(TILE)_synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(if $(CLOCK_GATE_MIN_BITS),$(TILE_GRADE_SETTINGS)))
 	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
 	SDC_MODE=layout $(SYNTH) $(TILE) $(TILE_SYNTH) $(TILE_SDC) $(TILE_RTL) > $(TILE_SYNTH)/synth.log 2>&1 \
 		|| { tail -30 $(TILE_SYNTH)/synth.log; exit 1; }
@@ -147,7 +152,7 @@ check-routed-tile: $(TILE_DIR)/6_final.spef
 # equivalence of the placed netlist with the RTL
 equiv-tile: $(TILE_DIR)/3_place.odb
 	$(MAKE) -f tools/equiv.mk DESIGN=$(TILE) RTL="$(TILE_RTL)" NETLIST=$(TILE_DIR)/3_place.v \
-		STAGES=$(TILE_SYNTH)/stages OUT=$(BUILD)/equiv/$(TILE)
+		STAGES=$(TILE_SYNTH)/$(if $(CLOCK_GATE_MIN_BITS),hints,stages) OUT=$(BUILD)/equiv/$(TILE)
 
 # sign-off's early checks on the placed DEF
 early-tile: $(TILE_DIR)/3_place.odb
@@ -328,3 +333,46 @@ doc-pictures-g1229:
 	$(MAKE) GRADE=g1229 final-tile final-top
 	convert $(ROOT_BUILD)/g1229/$(TOP)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(TOP)_g1229.png
 	convert $(ROOT_BUILD)/g1229/$(TILE)/$(TILE).png -resize 260x -strip -colors 64 doc/images/$(TILE)_g1229.png
+
+# The low-power build of release 1.3 (GRADE=lp): release 1.1's layouts, which its frozen tables start
+# from, both levels from their sources, their sign-off, the project's own checks on them, the proof of
+# the placed tile with synthesis's hints for its clock gates, and the power tables. Each step runs
+# whatever the one before it gave, and the target fails at the end if any of them failed.
+.PHONY: signoff-lp handoff-lp update-views-lp doc-pictures-lp power-tables
+signoff-lp:
+	$(MAKE) tile eco
+	$(MAKE) GRADE=lp tile top
+	status=0; \
+	signoff run signoff/$(TILE)_lp.toml || status=1; \
+	signoff run signoff/$(TOP)_lp.toml || status=1; \
+	$(MAKE) GRADE=lp -k grade-checks equiv-tile || status=1; \
+	$(MAKE) GRADE=lp power-tables || status=1; \
+	exit $$status
+
+handoff-lp:
+	$(MAKE) GRADE=lp handoff-grade
+
+# The low-power tile's views, committed as the flow writes them; sign-off holds them equal ([[rebuilt]]).
+update-views-lp:
+	$(MAKE) GRADE=lp views-tile
+	mkdir -p views/$(TILE)_lp
+	cp $(ROOT_BUILD)/lp/$(TILE)/views/$(TILE).lef $(ROOT_BUILD)/lp/$(TILE)/views/$(TILE)_*.lib views/$(TILE)_lp/
+
+doc-pictures-lp:
+	$(MAKE) GRADE=lp final-tile final-top
+	convert $(ROOT_BUILD)/lp/$(TOP)/$(TOP).png -resize 900x -strip -colors 64 doc/images/$(TOP)_lp.png
+	convert $(ROOT_BUILD)/lp/$(TILE)/$(TILE).png -resize 260x -strip -colors 64 doc/images/$(TILE)_lp.png
+
+# Power by sign-off's groups and by unit of both levels, from their last sign-off runs, the tiles'
+# load power in the top's workload from the flat idle power check, and, for a build with inferred
+# clock gates, the registers that load in fewer than half the cycles of each workload. Release 1.1's
+# tables: make power-tables TOP_SIGNOFF=build/signoff/musca_top_eco CHECKS=build/checks_eco.
+POWER := $(BUILD)/power
+power-tables:
+	mkdir -p $(POWER)
+	python3 signoff/checks/power_breakdown.py tile $(TILE_SIGNOFF) $(TILE_SIGNOFF)/layout/final.v $(POWER)/tile.rst
+	python3 signoff/checks/power_breakdown.py top $(TOP_SIGNOFF) $(TOP_SIGNOFF)/layout/final.v $(POWER)/top.rst
+	grep -E '^FIGURE engine_' $(CHECKS)/power_top/power.log > $(POWER)/flat.txt
+	test $$(wc -l < $(POWER)/flat.txt) -eq 9 || { echo "power-tables: no figures of the flat idle power check in $(CHECKS)"; exit 1; }
+	$(if $(CLOCK_GATE_MIN_BITS),python3 signoff/checks/load_share.py $(TILE_SYNTH)/registers.tsv tile $(TILE_SIGNOFF)/activity/activity.tcl $(POWER)/load_tile.rst)
+	$(if $(CLOCK_GATE_MIN_BITS),python3 signoff/checks/load_share.py $(TILE_SYNTH)/registers.tsv top $(CHECKS)/power_top/gate_shares_load.txt $(POWER)/load_top.rst)

@@ -8,7 +8,8 @@ if {$sdc_mode ni {func shift layout}} {
     error "musca_tile.sdc: unknown mode $sdc_mode"
 }
 
-# grade: empty for releases 1.0 and 1.1 (1,105.92 MHz), g1229 for the 1,228.8 MHz grade
+# grade: empty for releases 1.0 and 1.1 (1,105.92 MHz), g1229 for the 1,228.8 MHz grade, lp for the
+# low-power build of release 1.3 (1,105.92 MHz)
 if {![info exists grade]} {
     set grade [expr {[info exists ::env(MUSCA_GRADE)] ? $::env(MUSCA_GRADE) : ""}]
 }
@@ -18,6 +19,7 @@ if {![info exists grade]} {
 set grades {
     ""    {period 904.2 link_in {200 -100} link_out {310 0} rst_n {450 -60}}
     g1229 {period 813.8 link_in {340 -30} link_out {490 0} rst_n {380 0}}
+    lp    {period 904.2 link_in {420 -30} link_out {500 0} rst_n {380 0}}
 }
 if {![dict exists $grades $grade]} {
     error "musca_tile.sdc: unknown grade $grade"

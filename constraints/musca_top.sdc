@@ -16,12 +16,13 @@ if {$sdc_mode ni {func shift layout}} {
     error "musca_top.sdc: unknown mode $sdc_mode"
 }
 
-# grade: empty for releases 1.0 and 1.1 (1,105.92 MHz), g1229 for the 1,228.8 MHz grade. Port
+# grade: empty for releases 1.0 and 1.1 (1,105.92 MHz), g1229 for the 1,228.8 MHz grade, lp for the
+# low-power build of release 1.3 (1,105.92 MHz). Port
 # budgets below are shares of the period, so they follow it.
 if {![info exists grade]} {
     set grade [expr {[info exists ::env(MUSCA_GRADE)] ? $::env(MUSCA_GRADE) : ""}]
 }
-set grade_periods {"" 904.2 g1229 813.8}
+set grade_periods {"" 904.2 g1229 813.8 lp 904.2}
 if {![dict exists $grade_periods $grade]} {
     error "musca_top.sdc: unknown grade $grade"
 }

@@ -35,6 +35,24 @@ musca_tile_g1229,setup_slack_ns,0.040351
 musca_tile_g1229,synth_cells,18834
 musca_tile_g1229,timed_endpoints,11580
 musca_tile_g1229,wire_length_um,103375
+musca_tile_lp,bench_idle_end_ns,9257
+musca_tile_lp,bench_idle_start_ns,8895.4
+musca_tile_lp,bench_lanes,6
+musca_tile_lp,bench_load_end_ns,8884.5
+musca_tile_lp,bench_load_start_ns,34.4
+musca_tile_lp,bench_pass_cycles,4864
+musca_tile_lp,cell_area_um2,2793.4
+musca_tile_lp,core_area_um2,4944.03
+musca_tile_lp,die_area_um2,5258.73
+musca_tile_lp,excepted_endpoints,0
+musca_tile_lp,exceptions,2
+musca_tile_lp,hold_slack_ns,0.011069
+musca_tile_lp,period_ns,0.9042
+musca_tile_lp,power_mw,9.40189
+musca_tile_lp,setup_slack_ns,0.044595
+musca_tile_lp,synth_cells,16866
+musca_tile_lp,timed_endpoints,12054
+musca_tile_lp,wire_length_um,89764.7
 musca_top,bench_idle_end_ns,90968.2
 musca_top,bench_idle_start_ns,88256.2
 musca_top,bench_lanes,6

@@ -88,11 +88,23 @@ set wanted_width [expr {4 * $sram_width + 2 * $sram_channel + $link_strip + 7 * 
 set wanted_height [expr {2 * $tile_height + $tile_channel + $north_strip}]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-if {$core_width - $wanted_width > $site_width || $core_width < $wanted_width} {
-    fault "die: core width [format %.3f $core_width] um, not [format %.3f $wanted_width] um rounded to the site"
-}
-if {$core_height - $wanted_height > 2 * $row_height || $core_height < $wanted_height} {
-    fault "die: core height [format %.3f $core_height] um, not [format %.3f $wanted_height] um rounded to rows"
+if {[info exists held_core_size]} {
+    # an earlier release's core, held around smaller tiles: exactly that core, and room in it for the rule's
+    lassign $held_core_size held_width held_height
+    if {abs($core_width - $held_width) > 0.0005 || abs($core_height - $held_height) > 0.0005} {
+        fault "die: core [format %.3f $core_width] x [format %.3f $core_height] um, not the held [format %.3f $held_width] x [format %.3f $held_height] um"
+    }
+    if {$core_width < $wanted_width || $core_height < $wanted_height} {
+        fault "die: the held core is smaller than the rule's [format %.3f $wanted_width] x [format %.3f $wanted_height] um"
+    }
+    puts [format "die: held core, %.3f um free at the east end" [expr {$core_width - $wanted_width}]]
+} else {
+    if {$core_width - $wanted_width > $site_width || $core_width < $wanted_width} {
+        fault "die: core width [format %.3f $core_width] um, not [format %.3f $wanted_width] um rounded to the site"
+    }
+    if {$core_height - $wanted_height > 2 * $row_height || $core_height < $wanted_height} {
+        fault "die: core height [format %.3f $core_height] um, not [format %.3f $wanted_height] um rounded to rows"
+    }
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
 lassign $aspect_band aspect_min aspect_max

@@ -18,6 +18,19 @@ set array_width [expr {7 * $tile_pitch + $tile_width}]
 set array_height [expr {2 * $tile_height + $tile_channel}]
 set core_width [expr {$site_width * ceil(($column + $array_width + $turn_strip) / $site_width)}]
 set core_height [expr {$row_height * ceil(($array_height + 0.1 + $north_strip) / $row_height)}]
+# A build that keeps an earlier release's outline around smaller tiles (held_core_size) takes that
+# core: the array still packs from the column, and the length that the tiles freed stays at the east
+# end, the height above the north strip.
+if {[info exists held_core_size]} {
+    lassign $held_core_size held_width held_height
+    if {$held_width < $core_width || $held_height < $core_height} {
+        error [format "floorplan: column, array and strips need %.3f x %.3f um, more than the held core" $core_width $core_height]
+    }
+    puts [format "floorplan: held core, %.3f um free at the east end and %.3f um in the north band" \
+        [expr {$held_width - $core_width}] [expr {$held_height - $core_height}]]
+    set core_width $held_width
+    set core_height $held_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -65,13 +65,39 @@ set row_orient {}
 foreach row [$block getRows] {
     dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
-set turn_cells {}
-set slot 0
-foreach member [lsort -real -decreasing -index 0 $turn_members] {
-    lassign $member span inst followers
+# A slot that would cover a tap cell is passed over: with a strip wider than the turn strip (tiles
+# smaller than the outline was made for), the slots reach the taps' columns.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc slot_place {slot} {
+    global core middle_row per_row row_pitch first_x slot_width
     set row [expr {$slot / $per_row}]
     set y [expr {[$core yMin] + ($middle_row + ($row + 1) / 2 * ($row % 2 ? 1 : -1)) * $row_pitch}]
-    set x [expr {$first_x + ($slot % $per_row) * $slot_width}]
+    list [expr {$first_x + ($slot % $per_row) * $slot_width}] $y
+}
+proc slot_on_tap {slot} {
+    lassign [slot_place $slot] x y
+    if {![dict exists $::taps $y]} { return 0 }
+    foreach span [dict get $::taps $y] {
+        lassign $span tap_min tap_max
+        if {$x < $tap_max && $x + $::slot_width > $tap_min} { return 1 }
+    }
+    return 0
+}
+set turn_cells {}
+set slot 0
+set skipped 0
+foreach member [lsort -real -decreasing -index 0 $turn_members] {
+    lassign $member span inst followers
+    while {[slot_on_tap $slot]} {
+        incr slot
+        incr skipped
+    }
+    lassign [slot_place $slot] x y
     foreach cell [concat [list $inst] $followers] {
         $cell setOrient [dict get $row_orient $y]
         $cell setLocation $x $y
@@ -81,7 +107,7 @@ foreach member [lsort -real -decreasing -index 0 $turn_members] {
     }
     incr slot
 }
-puts "place: [llength $turn_cells] turnaround cells in $slot slots, [expr {($slot + $per_row - 1) / $per_row}] rows around the middle channel"
+puts "place: [llength $turn_cells] turnaround cells in $slot slots, [expr {($slot + $per_row - 1) / $per_row}] rows around the middle channel, $skipped slots passed over for taps"
 
 # first placement, for the chain order
 global_placement -density $place_density -pad_left 1 -pad_right 1

@@ -135,7 +135,10 @@ def read_dump(path, scope_path, spans, wanted):
 
 def netlist_names(path):
     netlist = open(path).read()
-    registers = re.findall(r"^\s*\w+\s+\\(\S+?\$_\S+)\s", netlist, re.M)
+    # Clock gates that synthesis inferred carry the suffix too (clockgate$_N), but they are no registers:
+    # the timer takes their output's activity from their enable, as for the RTL's own gates.
+    registers = [name for cell, name in re.findall(r"^\s*(\w+)\s+\\(\S+?\$_\S+)\s", netlist, re.M)
+                 if not cell.startswith("ICG")]
     ports = []
     for width, name in re.findall(r"^\s*input\s+(?:\[(\d+):0\]\s+)?(\w+);", netlist, re.M):
         ports += [name] if not width else [f"{name}[{bit}]" for bit in range(int(width) + 1)]

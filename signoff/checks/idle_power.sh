@@ -58,7 +58,7 @@ python3 signoff/checks/engine_activity.py "$OUT/sim.log" "$OUT/engine.vcd" musca
 rm -f "$OUT/engine.vcd"
 [ $status -eq 0 ]
 
-ACTIVITY_DIR="$OUT/activity" TOP_NETLIST="$TOP_NETLIST" TOP_SPEF="$TOP_SPEF" TILE_NETLIST="$TILE_NETLIST" \
+GATE_SHARES="$OUT/gate_shares" ACTIVITY_DIR="$OUT/activity" TOP_NETLIST="$TOP_NETLIST" TOP_SPEF="$TOP_SPEF" TILE_NETLIST="$TILE_NETLIST" \
   TILE_SPEF="$TILE_SPEF" TOP_SDC="$TOP_SDC" $PNR signoff/checks/idle_power.tcl > "$OUT/power.log" 2>&1 || status=$?
 grep -E '^(FIGURE|FAIL|idle_power)' "$OUT/power.log"
 [ $status -eq 0 ] || tail -5 "$OUT/power.log"

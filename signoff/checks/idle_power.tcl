@@ -108,6 +108,22 @@ foreach window {load idle} index {0 1} {
     dict set power top $window $top
     dict set power tiles $window $tile_sum
 
+    # The share of cycles in which each clock gate of the tiles passes the clock, as the timer
+    # propagates it from the annotated registers: clock pulses at the gate's output over those of clk.
+    # signoff/checks/load_share.py counts from it the registers that load in fewer than half the cycles.
+    if {[info exists ::env(GATE_SHARES)] && $::env(GATE_SHARES) ne ""} {
+        set clock_rate [lindex [get_property [get_pins -of_objects [get_cells {u_tile[0].u_tile/u_root_gate.u_icg}] -filter "lib_pin_name == CLK"] activity] 0]
+        if {!($clock_rate > 0)} { error "no clock activity at tile 0's root gate" }
+        set out [open $::env(GATE_SHARES)_$window.txt w]
+        foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+            set name [string map {\\ {}} [get_full_name $cell]]
+            if {![string match "u_tile\\\[*" $name]} continue
+            set gated [lindex [get_property [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] activity] 0]
+            puts $out "$name [expr {$gated / $clock_rate}]"
+        }
+        close $out
+    }
+
     # Every cell falls in exactly one group, so the groups must add up to the design's total.
     set parts [expr {$top + $sram + $tile_sum}]
     if {abs($parts - $total) > 0.001 * $total} {
