@@ -31,11 +31,16 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 # Clock gating (the low-power build): enables of at least CLOCK_GATE_MIN_BITS register bits become the
-# kit's integrated clock gate, ICGx1 in RVT as the RTL's own gates; the flow ties their test enable to
-# scan_en. The proof then needs synthesis's hints.
+# kit's integrated clock gate, ICGx1 in RVT as the RTL's own gates, with up to CLOCK_GATE_MAX_BITS
+# bits behind one gate where that is given; the flow ties their test enable to scan_en. The proof
+# then needs synthesis's hints.
 set gating [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] && $::env(CLOCK_GATE_MIN_BITS) ne ""}]
 if {$gating} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(CLOCK_GATE_MIN_BITS)
+    set bank_limit {}
+    if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+        set bank_limit [list -max_bits $::env(CLOCK_GATE_MAX_BITS)]
+    }
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(CLOCK_GATE_MIN_BITS) {*}$bank_limit
 }
 
 read_rtl -top $top {*}$sources
