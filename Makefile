@@ -20,10 +20,11 @@ BUILD := $(ROOT_BUILD)$(if $(GRADE),/$(GRADE))
 STAMPS := $(BUILD)/stamps
 export MUSCA_GRADE := $(GRADE)
 
-# The low-power build (GRADE=lp) gates register banks of at least clock_gate_min_bits bits with clock
-# gates that synthesis infers; the value stands in the grade's tile settings.
+# The low-power build (GRADE=lp) gates register banks of clock_gate_min_bits to clock_gate_max_bits
+# bits with clock gates that synthesis infers; the values stand in the grade's tile settings.
 TILE_GRADE_SETTINGS := $(if $(GRADE),flow/musca_tile/settings_$(GRADE).tcl)
 export CLOCK_GATE_MIN_BITS := $(if $(GRADE),$(shell sed -n 's/^set clock_gate_min_bits //p' $(TILE_GRADE_SETTINGS)))
+export CLOCK_GATE_MAX_BITS := $(if $(GRADE),$(shell sed -n 's/^set clock_gate_max_bits //p' $(TILE_GRADE_SETTINGS)))
 
 # Stamps hold a hash of their files and are rewritten only when it changes, so stages follow content, not dates.
 stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(sort $(2)) | sha256sum | cut -c1-64); \
@@ -186,12 +187,20 @@ scan-shift-tile:
 scan-shift-top:
 	BUILD=$(BUILD)/scan_shift/$(TOP) tests/scan_shift/run.sh "$(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v" $(TOP) 17
 
+# Reset through the clock gates of a build whose synthesis inferred them: the routed tile in reset
+# against the RTL and against release 1.1's routed tile, which make tile builds.
+.PHONY: reset-gates
+reset-gates:
+	BUILD=$(BUILD)/reset_gates tests/reset_gates/run.sh $(TILE_DIR)/6_final.v $(TILE_SYNTH)/registers.tsv $(ROOT_BUILD)/$(TILE)/6_final.v
+
 # Checks of every change: sign-off's function checks on the RTL at both
 # levels and on the ECO's patched copy, the tile's flow through placement with
 # its layout rules and equivalence, and the early constraint checks of every
 # configuration, the top's and the ECO's on their synthesized netlists; for the
 # 1,228.8 MHz grade the early checks of the grade tile at placement and of the
-# grade top's synthesis against the committed grade tile views.
+# grade top's synthesis against the committed grade tile views; for the
+# low-power build the same two, and the proof of the placed tile with
+# synthesis's hints for its clock gates.
 CI_CORES ?= 12
 ci:
 	$(MAKE) eco-source
@@ -208,6 +217,11 @@ ci:
 	$(MAKE) GRADE=g1229 synth-top TOP_TILE_LEF=views/$(TILE)_g1229/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_g1229/$(TILE)_ss.lib
 	signoff run signoff/$(TOP)_g1229.toml --early $(BUILD)/g1229/synth/$(TOP)/$(TOP).v -D tile_views=views/$(TILE)_g1229 \
 		--out $(BUILD)/signoff/ci_$(TOP)_g1229.early
+	$(MAKE) GRADE=lp place-tile equiv-tile
+	signoff run signoff/$(TILE)_lp.toml --early $(BUILD)/lp/$(TILE)/3_place.def --out $(BUILD)/signoff/ci_$(TILE)_lp.early
+	$(MAKE) GRADE=lp synth-top TOP_TILE_LEF=views/$(TILE)_lp/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_lp/$(TILE)_ss.lib
+	signoff run signoff/$(TOP)_lp.toml --early $(BUILD)/lp/synth/$(TOP)/$(TOP).v -D tile_views=views/$(TILE)_lp \
+		--out $(BUILD)/signoff/ci_$(TOP)_lp.early
 
 # Every level rebuilt from the sources and signed off, tile first, then the
 # project's own checks; then release 1.1's ECO on the rebuilt top, its
@@ -336,7 +350,8 @@ doc-pictures-g1229:
 
 # The low-power build of release 1.3 (GRADE=lp): release 1.1's layouts, which its frozen tables start
 # from, both levels from their sources, their sign-off, the project's own checks on them, the proof of
-# the placed tile with synthesis's hints for its clock gates, and the power tables. Each step runs
+# the placed tile with synthesis's hints for its clock gates, reset through those gates, and the power
+# tables. Each step runs
 # whatever the one before it gave, and the target fails at the end if any of them failed.
 .PHONY: signoff-lp handoff-lp update-views-lp doc-pictures-lp power-tables
 signoff-lp:
@@ -345,7 +360,7 @@ signoff-lp:
 	status=0; \
 	signoff run signoff/$(TILE)_lp.toml || status=1; \
 	signoff run signoff/$(TOP)_lp.toml || status=1; \
-	$(MAKE) GRADE=lp -k grade-checks equiv-tile || status=1; \
+	$(MAKE) GRADE=lp -k grade-checks equiv-tile reset-gates || status=1; \
 	$(MAKE) GRADE=lp power-tables || status=1; \
 	exit $$status
 

@@ -216,3 +216,54 @@ The turnaround and the head and tail registers are the top's own registers
 facing a tile, so their hold guards are the top's: its hold repair builds
 them with the grade tile's timing views, which no longer carry the
 capturing tile's 70 ps of extra guard.
+
+The low-power build
+-------------------
+
+The low-power build of release 1.3 (``GRADE=lp``) keeps ``clk`` at 904.2 ps
+and release 1.1's uncertainty, derates, loads, drivers and scan budgets. Its
+link and reset budgets are taken again from the measured composition of
+release 1.1's flat hop and reset path (the table in the section above), as
+the grade did at 813.8 ps, because release 1.1's hold budget of -100 ps on
+``link_in`` put hold delay cells on every link input path (1,302 cells, 2.9%
+of the tile's power on its own workload), and those cells switch with the
+Gram broadcast.
+
+Setup. A hop that both tiles pass meets the period when D_in + D_out >=
+T - u + delta = 904.2 - 27 + 40 = 917.2 ps, with the same delta of 40 ps as
+the grade (pin spread, derates on the unshared tree, the real neighbour and
+the channel's wire). Release 1.1's capturing side took about 256 ps once its
+hold delay cells are set aside, and its launching side 341.1 ps. The build
+gives the capturing tile 457.2 ps (D_in = 420 ps) and the launching tile
+377.2 ps (D_out = 500 ps), 920 ps in all, so each side keeps at least 36 ps
+over what release 1.1 used.
+
+Hold. The hold budget does not depend on the period, so it is the grade's:
+``link_in`` -30 ps and ``link_out`` 0, with 38 ps of allowance over the hold
+uncertainty.
+
+Reset. The top's part of the reset path took 336.6 ps in release 1.1, so the
+build takes the grade's ``rst_n`` budget of 0 / 380 ps: the tile has
+497.2 ps behind the port, and needs no hold delay cells for a negative
+minimum.
+
+=========  =================  =================  ======================
+port       release 1.1 (ps)   grade g1229 (ps)   low-power build (ps)
+=========  =================  =================  ======================
+link_in    -100 / 200         -30 / 340          -30 / 420
+link_out   0 / 310            0 / 490            0 / 500
+rst_n      -60 / 450          0 / 380            0 / 380
+scan_in    -100 / 200         -100 / 200         -100 / 200
+scan_out   0 / 310            0 / 310            0 / 310
+=========  =================  =================  ======================
+
+On the low-power tile the link guard cells fell from 1,302 to 593, and their
+power from 0.319 to 0.127 mW on the tile's workload (runs/musca_lp.rst). The
+remaining ones hold the -30 ps minimum with the flow's 15 ps hold margin. The
+top's port budgets are release 1.1's, since the period is.
+
+The clock gates that synthesis infers in the low-power tile sit behind the
+root gate. Their enables are timed as clock-gating checks at SS and FF in
+both modes, with the same uncertainty; ``scan_en`` reaches their test enables
+as it reaches the root gate's, so in ``shift`` every gate is open by case
+analysis.

@@ -41,18 +41,18 @@ musca_tile_lp,bench_lanes,6
 musca_tile_lp,bench_load_end_ns,8884.5
 musca_tile_lp,bench_load_start_ns,34.4
 musca_tile_lp,bench_pass_cycles,4864
-musca_tile_lp,cell_area_um2,2793.4
+musca_tile_lp,cell_area_um2,2765.58
 musca_tile_lp,core_area_um2,4944.03
 musca_tile_lp,die_area_um2,5258.73
 musca_tile_lp,excepted_endpoints,0
 musca_tile_lp,exceptions,2
-musca_tile_lp,hold_slack_ns,0.011069
+musca_tile_lp,hold_slack_ns,0.011291
 musca_tile_lp,period_ns,0.9042
-musca_tile_lp,power_mw,9.40189
-musca_tile_lp,setup_slack_ns,0.044595
-musca_tile_lp,synth_cells,16866
-musca_tile_lp,timed_endpoints,12054
-musca_tile_lp,wire_length_um,89764.7
+musca_tile_lp,power_mw,8.99667
+musca_tile_lp,setup_slack_ns,0.036641
+musca_tile_lp,synth_cells,16714
+musca_tile_lp,timed_endpoints,11704
+musca_tile_lp,wire_length_um,89051.6
 musca_top,bench_idle_end_ns,90968.2
 musca_top,bench_idle_start_ns,88256.2
 musca_top,bench_lanes,6
@@ -113,3 +113,23 @@ musca_top_g1229,setup_slack_ns,0.058385
 musca_top_g1229,synth_cells,17123
 musca_top_g1229,timed_endpoints,33707
 musca_top_g1229,wire_length_um,378975
+musca_top_lp,bench_idle_end_ns,91131.8
+musca_top_lp,bench_idle_start_ns,88419.8
+musca_top_lp,bench_lanes,6
+musca_top_lp,bench_load_end_ns,69906.8
+musca_top_lp,bench_load_start_ns,52318.5
+musca_top_lp,bench_report_cycles,19474
+musca_top_lp,cell_area_um2,3983.4
+musca_top_lp,core_area_um2,137582
+musca_top_lp,die_area_um2,139455
+musca_top_lp,excepted_endpoints,468
+musca_top_lp,exceptions,9
+musca_top_lp,hold_slack_ns,0.013033
+musca_top_lp,max_delays_ns,14.9732
+musca_top_lp,period_ns,0.9042
+musca_top_lp,power_mw,207.652
+musca_top_lp,report_lane_cycles,116844
+musca_top_lp,setup_slack_ns,0.050012
+musca_top_lp,synth_cells,16665
+musca_top_lp,timed_endpoints,33707
+musca_top_lp,wire_length_um,374348

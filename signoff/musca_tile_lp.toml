@@ -84,6 +84,16 @@ says = "NOT-EQUIVALENT"
 needs = ["build/lp/musca_tile/3_place.v", "build/lp/synth/musca_tile/hints/*"]
 release = true
 
+# Reset through the clock gates: the routed tile in reset sets every register that release 1.1's
+# tile sets, and fails once the root gate is held shut
+[[fault]]
+name = "root_gate_shut_in_reset"
+build = "python3 tests/faults/shut_inferred_gate.py build/lp/musca_tile/6_final.v u_root_gate.u_icg"
+command = "make GRADE=lp reset-gates"
+says = "RESET GATES FAIL"
+needs = ["build/lp/musca_tile/6_final.v", "build/lp/synth/musca_tile/registers.tsv", "build/musca_tile/6_final.v"]
+release = true
+
 # The project's own checks of the tile, aimed at the low-power build, each seen to fail on a planted bad input
 [[fault]]
 name = "utilization_over"

@@ -59,7 +59,14 @@ set site [expr {round($site_width * $dbu)}]
 set slot_width [expr {$site * int(ceil(1.6 / $site_width))}]
 set row_pitch [expr {round($row_height * $dbu)}]
 set first_x [expr {[$core xMin] + $site * int(ceil(double($array_east + round(([lindex $macro_halo 0] + 0.5) * $dbu) - [$core xMin]) / $site))}]
-set per_row [expr {max(1, ([$core xMax] - round(0.5 * $dbu) - $first_x) / $slot_width)}]
+# The strip ends at the core's east edge, or, in a held core around smaller tiles, one turn strip east
+# of the array, so that the turn's hops stay as long as the outline was made for and the freed length
+# stays free.
+set strip_end [$core xMax]
+if {[info exists held_core_size]} {
+    set strip_end [expr {min($strip_end, $array_east + round($turn_strip * $dbu))}]
+}
+set per_row [expr {max(1, ($strip_end - round(0.5 * $dbu) - $first_x) / $slot_width)}]
 set middle_row [expr {round(double($turn_middle - [$core yMin]) / $row_pitch)}]
 set row_orient {}
 foreach row [$block getRows] {
@@ -269,6 +276,24 @@ foreach cell $reset_cells { $cell setPlacementStatus PLACED }
 # buffers at the ports, electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The buffer command passes over an input that only reaches logic through a clock gate's enable
+# (est_valid); later repair happened to buffer it in releases 1.1 and 1.2. A build that sets
+# buffer_all_inputs gives every data input without a port buffer one here.
+if {[info exists buffer_all_inputs] && $buffer_all_inputs} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk clk_cfg}} continue
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} { set buffered 1 }
+        }
+        if {!$buffered && [llength [$net getITerms]]} {
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [string map {[ _ ] _} input_[$bterm getName]]
+            puts "place: port buffer added on [$bterm getName]"
+        }
+    }
+}
 
 # Later repair may merge a port buffer into the logic behind it, which would leave the port on a
 # gate, so the port buffers are kept as placed here.

@@ -13,5 +13,8 @@ set tree_upsize_after_moves 1
 set held_core_size {654.966 210.06}
 
 # The low-power tile's own insertion from its clock pin to its flops at SS (its clock tree report:
-# mean 191.6 ps, release 1.1's tile 166 ps), against which the turnaround's branch is judged.
-set tile_flop_insertion 192
+# mean 186.3 ps, release 1.1's tile 166 ps), against which the turnaround's branch is judged.
+set tile_flop_insertion 186
+
+# Every data input gets a port buffer, est_valid too, which the buffer command passes over.
+set buffer_all_inputs 1

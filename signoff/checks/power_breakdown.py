@@ -35,6 +35,7 @@ TOP_UNITS = [
     ("SRAMs (Liberty)", lambda n, c: c.startswith("fakeram")),
     ("clock tree buffers", lambda n, c: n.startswith("clk") or n.startswith("clock_")),
     ("clock gates", lambda n, c: c.startswith("ICG")),
+    ("tie cells", lambda n, c: c.startswith("TIE")),
     ("hold delay cells", lambda n, c: n.startswith("hold")),
     ("repair buffers", lambda n, c: re.match(r"(rebuffer|remap|split|load_slew|max_length|wire|input|output)\d+", n) is not None),
 ]

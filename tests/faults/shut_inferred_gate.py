@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Planted fault: ties the enable of one clock gate that synthesis inferred low in a netlist, in place,
-so that the registers behind it never load.
+"""Planted fault: ties the enable of one clock gate low in a netlist, in place, so that the registers
+behind it are never clocked.
 
 Usage: shut_inferred_gate.py NETLIST [INSTANCE]
 
-Without INSTANCE, the first inferred gate (an instance named ...clockgate$_N) in the file is taken.
+Without INSTANCE, the first gate that synthesis inferred (an instance named ...clockgate$_N) in the
+file is taken; INSTANCE names another, such as the root gate u_root_gate.u_icg.
 """
 
 import pathlib
@@ -21,7 +22,7 @@ def main():
     text = path.read_text()
     match = pattern.search(text)
     if not match:
-        raise SystemExit("shut_inferred_gate: no inferred clock gate in the netlist")
+        raise SystemExit("shut_inferred_gate: no such clock gate in the netlist")
     path.write_text(text[:match.start()] + match.group(1) + "1'b0)" + text[match.end():])
     print(f"shut_inferred_gate: enable of {match.group(2)} tied low")
 
