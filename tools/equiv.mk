@@ -35,6 +35,8 @@ prove:
 	  echo "report_json: 'report.json'"; \
 	  sed -n 's/^# the job needs //p' $(STAGES)/hints.lec; } > $(OUT)/job.yaml
 	# The checker refuses links and inputs in its own folder: it runs in the real folder, inputs one below.
-	cd "$$(realpath $(OUT))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+	@cd "$$(realpath $(OUT))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
+		case $$status in 0) echo "equivalence: proved";; 1) echo "equivalence: FAIL, not equivalent";; \
+		*) echo "equivalence: FAIL, no answer (exit $$status)";; esac; exit $$status
 
 comma := ,
