@@ -8,7 +8,9 @@ count went to six and the channel Gram unit was rescheduled, a third reading
 of the changed specification alone, with the reference model, added cases S1
 to S5. The reading of release 1.1's ECO plan added cases E1 to E5, and the
 review of release 1.0 added findings H1 to H3, and the review of the plan
-for release 1.2, the 1,228.8 MHz grade, added findings P1 to P4. Each row gives the
+for release 1.2, the 1,228.8 MHz grade, added findings P1 to P4, and the
+review of the plan for release 1.3, the power recovery, added findings L1 to
+L4. Each row gives the
 failing case, its severity, the fix now in the specification (or why there is
 none), and the test or run that covers it. Runs are the testbench's runs by
 their plusargs (``test=NAME``); "flat timing" is the project's timing of the
@@ -361,6 +363,57 @@ whole hierarchy.
        so the grade places every pin from release 1.1's abstract.
      - the grade's goals and frozen checks; ``make check-top-pins
        GRADE=g1229`` (outline and all 246 pins equal release 1.1's abstract)
+   * - L1
+     - The tile's workload drives random Gram and result payloads onto
+       ``link_in`` in every cycle, while on the chip the link bits toggle
+       about nineteen times less, so a lever that cuts link switching (the
+       link guard cells) looks far larger on the tile's figure than on the
+       chip.
+     - serious
+     - Every lever is credited by two figures: sign-off's tile power on the
+       tile's workload, and the tiles' load power in the top's workload from
+       the flat idle power check. The 10% is claimed on both.
+     - ``runs/musca_lp.rst``: release 1.1's breakdown and every attempt with
+       both figures; the build: 8.997 mW against 10.896 (-17.4%) and
+       221.8 mW against 250.3 (-11.4%). The link budgets cut the guard cells'
+       power by 0.15 to 0.19 mW on the tile's workload and under 0.1 mW a tile
+       in the top's
+   * - L2
+     - The top goal did not follow from the tile goal, and guard cells that
+       move from the tiles into the top's hold repair raise the top's own
+       cells.
+     - serious
+     - The top goal is 214.3 mW (sixteen tiles at 9.80 mW and the rest at
+       release 1.1's 57.5 mW), and the top's own cells must not rise.
+     - ``musca_top_lp``'s whole run: 201.1 mW; its own cells 8.29 mW against
+       8.57 mW, with 2,349 hold delay cells against 2,693
+       (``runs/musca_lp.rst``, section The top)
+   * - L3
+     - Every lever that cuts cell area lowers utilization inside release
+       1.1's frozen outline, and the levers together can take the tile under
+       the band's 55%.
+     - serious
+     - Utilization is measured after every lever, switching levers first.
+       Under 55% the tile takes a new outline at 58% and 1.5:1 with matched
+       link pins; the top keeps its outline, pins and channel width.
+     - the attempts' table in ``runs/musca_lp.rst`` (54.0% in the old outline
+       after the levers); the new outline, 56.5% routed (``make
+       check-utilization GRADE=lp``); ``make check-link-tracks GRADE=lp``,
+       ``make check-top-pins GRADE=lp`` and both configurations' frozen
+       checks
+   * - L4
+     - The rule that every clock gate is open while its domain is in reset
+       did not describe gates that synthesis infers on registers without a
+       reset.
+     - minor
+     - A register with a synchronous reset keeps its reset in its gate's
+       enable; the specification restates the rule (section Release 1.3).
+     - the proof of the placed tile with synthesis's hints (``make GRADE=lp
+       equiv-tile``, which fails with an inferred gate held shut);
+       ``make GRADE=lp reset-gates`` (no reset register behind an inferred
+       gate, and all 398 registers that release 1.1's tile sets in reset set;
+       it fails with the root gate held shut); the four-state reset
+       simulation of the top
 
 The third reading also checked the Gram schedule term by term (every term
 once, in link order, with the model's signs), the reuse of the tone register

@@ -73,7 +73,42 @@ place for the engine. For the chip:
   test patterns must be generated for the grade's netlist.
 
 Figures of the grade's release build are in the README, section Release 1.2,
-and in ``runs/release_1.2.rst``. The rest of these notes describe release 1.1.
+and in ``runs/release_1.2.rst``. 
+Release 1.3: the low-power build
+--------------------------------
+
+Release 1.3 is release 1.1's design built again at the same clock for less
+power (``musca_top_lp``, ``GRADE=lp``). For the chip:
+
+* Outline, signal pins (edge, layer, track and order), supply pins on the M7
+  straps, obstructions by layer and the routing layers are release 1.1's: the
+  top's abstract is byte for byte release 1.1's, and ``make check-top-pins
+  GRADE=lp`` compares its outline and all 246 pins. The SRAMs keep their
+  places and the tile channels their width.
+* Everything inside is new: netlists, GDS, parasitics, Liberty views and the
+  constraints of each mode, in ``build/lp/handoff`` (``make handoff-lp``).
+  The tiles are smaller (59.562 x 88.29 um) and sit packed from the control
+  column; the 13.4 um that they freed at the east end hold no cells.
+* ``clk`` stays at 904.2 ps with the same uncertainty, derates and port
+  budgets.
+* Power on the TT workload is 201.1 mW (release 1.1: 231.8 mW), the SRAMs
+  taken at 3 mW each as before; the tile draws 9.00 mW on its own workload
+  (10.90 mW). The top's static drop is 1.09% against its 1.5% share (release
+  1.1: 1.20%), the tile's 0.27% against 0.5%. Idle power is 1.42% of full
+  load.
+* Clock gates: each tile has 66 clock gates that synthesis inferred, behind
+  its root gate, with ``scan_en`` on their test enables; in shift every
+  register is clocked, as before. The tile's reset behaviour at its pins is
+  release 1.1's.
+* Clock insertion at SS, flat: 194.1 ps to a tile clock pin (limit 245 ps),
+  401.1 ps to a tile flop (595 ps), skew across the hierarchy 71.6 ps
+  (100 ps). Port register skew 14.6 ps against 45.2 ps.
+* Scan chains, their order and lengths follow the build's own placement; the
+  test patterns must be generated for its netlist.
+
+Figures are from the low-power build of commit 6ae0ef4 (``runs/musca_lp.rst``)
+and the release build in the README, section Release 1.3. The rest of these
+notes describe release 1.1.
 
 Pins
 ----

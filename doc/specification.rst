@@ -638,3 +638,59 @@ What it changes:
   813.8 ps against release 1.1's 231.8 mW at 904.2 ps (+10.0%), and the
   tile's own 12.1 mW against 10.9 mW. The top's static drop rises from 1.20%
   to 1.33% of its 1.5% share, and the tile's is 0.29% of its 0.5%.
+
+Release 1.3: power recovery at 1,105.92 MHz
+-------------------------------------------
+
+Release 1.3 is release 1.1's function implemented again with ``clk`` at
+904.2 ps for less power: the low-power build, configurations
+``musca_tile_lp`` and ``musca_top_lp`` (``GRADE=lp``). The tile is built
+from ``rtl/`` as released and the top from the patched copy that ``make
+eco-source`` writes. No RTL or testbench changes.
+
+What it keeps: the function and every cycle count, the clock, the register
+port, scan shift, uncertainty, the top's port budgets, the top's outline,
+signal and supply pins, pin order, SRAM places and channel width, the
+insertion and skew limits, the IR shares, the SLVT ceiling, the idle power
+limit and the power measurement (the same workloads, seeds, load windows,
+corner and SRAM figures).
+
+What it changes:
+
+* Clock gates inferred by synthesis. Every load enable shared by at least
+  four register bits becomes a kit clock gate (ICGx1 in RVT, as the RTL's
+  own gates), with at most 32 bits behind one gate: 66 gates for 1,307 of
+  the tile's 2,719 register bits, in the Gram unit, the accumulators, the
+  subband sums and the control. They sit behind the root gate, which stays
+  where it is; the lanes and the link stage load in every cycle and have
+  none. Each gate's test enable is ``scan_en``, so shift clocks every
+  register, and the tile's tree is built through the gates. The placed
+  netlist is proved equal to the RTL with synthesis's hints for the gates.
+* The reset rule for clock gates, restated: every clock gate is open while
+  its domain is in reset, and a register with a synchronous reset that gets
+  a gate of its own keeps that reset in the gate's enable, so that every
+  reset register is clocked while its domain is in reset. In this release
+  synthesis gave none of the tile's 503 reset registers a gate of its own:
+  they stand behind the root gate alone, which the tile's reset holds open.
+* The tile's tree takes leaf groups of up to 64 registers within 100 um, a
+  skew limit of 60 ps of the 80 ps cap, and no buffer larger than BUFx8:
+  65 buffers on seven levels, where release 1.1's settings built 109 on
+  eight through the new gates (release 1.1's tree without them: 176 on
+  seven).
+* The tile's link and reset budgets, derived at 904.2 ps from the measured
+  hop: ``link_in`` -30 / 420 ps, ``link_out`` 0 / 500 ps, ``rst_n`` 0 /
+  380 ps (*Tile constraints*, section The low-power build).
+* Power recovery after the tree, and placement at a density of 0.75.
+* The tile's outline. The levers took the routed utilization to 54.0% in
+  release 1.1's outline, under the band of 55% to 61%, so the tile has a new
+  outline at 58% and 1.5:1: 59.562 x 88.29 um (release 1.1: 61.236 x
+  90.72 um), the link pins five M4 tracks apart on matched tracks as before,
+  the same ports in the same order. The top keeps its outline, pins and
+  channel width; the array is packed from the control column, and the
+  13.4 um that the tiles freed stay empty at the east end.
+
+Power, release 1.1 in brackets: the tile 8.997 mW on its own workload
+(10.896 mW, -17.4%); sixteen tiles 221.8 mW in the top's workload by the
+flat idle power check (250.3 mW, -11.4%); the top 201.1 mW on the TT
+workload (231.8 mW, -13.2%), with its own cells at 8.29 mW (8.57 mW). The
+power tables by group and unit are in ``runs/musca_lp.rst``.

@@ -80,7 +80,7 @@ built = "build/lp/musca_tile/views/musca_tile.lef"
 name = "inferred_gate_shut"
 build = "python3 tests/faults/shut_inferred_gate.py build/lp/musca_tile/3_place.v"
 command = "make GRADE=lp -o build/lp/musca_tile/3_place.odb equiv-tile"
-says = "NOT-EQUIVALENT"
+says = "equivalence: FAIL, not equivalent"
 needs = ["build/lp/musca_tile/3_place.v", "build/lp/synth/musca_tile/hints/*"]
 release = true
 

@@ -155,7 +155,7 @@ release = true
 name = "collector_mutant_changes_output"
 build = "cp tests/survivors/collector_owner_word.patch tests/survivors/collector_owner_label.patch"
 command = "make survivor-collector"
-says = "NOT-EQUIVALENT"
+says = "equivalence: FAIL, not equivalent"
 release = true
 
 [[fault]]

@@ -96,9 +96,10 @@ def main():
             row[1] += shares[gate] < 0.5
             row[2] += gate != root
     tiles = len(by_tile)
-    rows = [[unit, str(n // tiles), str(gated // tiles), f"{under / tiles:.1f}"] for unit, (n, under, gated) in sorted(counts.items())]
+    share = (lambda under: str(under)) if tiles == 1 else (lambda under: f"{under / tiles:.1f}")
+    rows = [[unit, str(n // tiles), str(gated // tiles), share(under)] for unit, (n, under, gated) in sorted(counts.items())]
     total = [sum(r[i] for r in counts.values()) for i in range(3)]
-    rows.append(["total", str(total[0] // tiles), str(total[2] // tiles), f"{total[1] / tiles:.1f}"])
+    rows.append(["total", str(total[0] // tiles), str(total[2] // tiles), share(total[1])])
     head = ["unit", "registers", "behind an inferred gate", "loading in under half the cycles" + (" (mean of 16 tiles)" if tiles > 1 else "")]
     widths = [max(len(r[i]) for r in rows + [head]) for i in range(4)]
     rule = "  ".join("=" * w for w in widths)
@@ -106,8 +107,8 @@ def main():
     with open(sys.argv[4], "w") as f:
         f.write("\n".join([rule, line(head), rule] + [line(r) for r in rows] + [rule]) + "\n")
     root_share = sum(s[root] for s in by_tile.values()) / tiles
-    print(f"load_share: {sys.argv[2]} workload, {total[1] / tiles:.1f} of {total[0] // tiles} registers load in under half "
-          f"the cycles; the root gate passes {100 * root_share:.1f}% of them")
+    print(f"load_share: {sys.argv[2]} workload, {share(total[1])} of {total[0] // tiles} registers load in under half "
+          f"the cycles; the root gate passes the clock in {100 * root_share:.1f}% of them")
 
 
 if __name__ == "__main__":
