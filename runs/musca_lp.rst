@@ -206,7 +206,8 @@ settings in it: 57.1%, 9.402 mW, and 224.84 mW in the top's workload
 Two more gating attempts in the new outline, since the second figure was
 thin:
 
-* tp1, synthesis with a weight on power (``-power 1``, no activity file):
+* tp1, synthesis with a weight on power and no activity file (the option is
+  in tools/README.rst):
   the builder put the 1,307 bits behind 47 gates of 16 to 252 bits with
   trees behind them, and mapped the rest for random activity. The tile's
   figure fell to 8.855 mW, but the lanes' mapping drew 0.4 mW more a tile in

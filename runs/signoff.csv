@@ -119,17 +119,17 @@ musca_top_lp,bench_lanes,6
 musca_top_lp,bench_load_end_ns,69906.8
 musca_top_lp,bench_load_start_ns,52318.5
 musca_top_lp,bench_report_cycles,19474
-musca_top_lp,cell_area_um2,3983.4
+musca_top_lp,cell_area_um2,3987.6
 musca_top_lp,core_area_um2,137582
 musca_top_lp,die_area_um2,139455
 musca_top_lp,excepted_endpoints,468
 musca_top_lp,exceptions,9
-musca_top_lp,hold_slack_ns,0.013033
+musca_top_lp,hold_slack_ns,0.013372
 musca_top_lp,max_delays_ns,14.9732
 musca_top_lp,period_ns,0.9042
-musca_top_lp,power_mw,207.652
+musca_top_lp,power_mw,201.142
 musca_top_lp,report_lane_cycles,116844
-musca_top_lp,setup_slack_ns,0.050012
-musca_top_lp,synth_cells,16665
+musca_top_lp,setup_slack_ns,0.046283
+musca_top_lp,synth_cells,16723
 musca_top_lp,timed_endpoints,33707
-musca_top_lp,wire_length_um,374348
+musca_top_lp,wire_length_um,370919
