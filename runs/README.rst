@@ -357,3 +357,71 @@ records beside this table give the paths, causes and fixes.
      - ``release_1.2.rst``, ``musca_tile_g1229_signoff.txt``,
        ``musca_top_g1229_signoff.txt``, ``flat_timing_g1229.txt``,
        ``handoff_g1229_manifest.rst``
+   * - low-power tile, A1: clock gates inferred (241 gates of up to 6 bits)
+     - development tree before 2044735 (release 1.1's tree, budgets and
+       outline)
+     - final; ``--only power,slack``
+     - +45.9 ps
+     - 0
+     - +12.9 ps
+     - 0
+     - 0
+     - 20,114 cells, 54.7%, 9.692 mW (flat 228.39 mW)
+     - ``musca_lp.rst``
+   * - low-power tile, tree, budgets and recovery (tv1 to tv3, tb3, tb4, ts4,
+       tc1 to tc3)
+     - scratch copies of the development tree
+     - final; ``--only power,slack``
+     - +38.3 to +49.2 ps
+     - 0
+     - +11.5 to +13.6 ps
+     - 0
+     - 0
+     - 54.0% to 55.1%; 9.340 to 9.656 mW
+     - ``musca_lp.rst``
+   * - low-power tile in its new outline (tn1), then banks of up to 32 bits
+       and density 0.75 (tp1, tg32, tg256, tq75, tq75g)
+     - 2044735 (tn1), scratch copies for the others
+     - final; ``--only power,slack``; tn1 and tq75g's settings whole
+       sign-off SIGNOFF PASS with ``--record``
+     - +35.6 to +44.6 ps
+     - 0
+     - +11.1 to +13.2 ps
+     - 0 (a trial with a heavier weight on power overflowed one gcell edge
+       and was dropped)
+     - 0
+     - 56.5% to 58.5%; 8.855 to 9.402 mW
+     - ``musca_lp.rst``
+   * - low-power top, first build
+     - 2044735
+     - whole sign-off: ``electrical`` failed (``est_valid`` met logic with no
+       port buffer), ``mutants`` 25 of 30
+     - +50.0 ps
+     - 0
+     - +13.0 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 201.1 to 207.7 mW
+     - ``musca_lp.rst``
+   * - low-power top with port buffers on every data input
+     - development tree between 2044735 and 6ae0ef4
+     - ``make check-utilization``: turnaround hops up to 110 um against
+       104.3 um (the slots filled the freed length); then sign-off stopped
+       at ``parasitics`` (98 nets of buffers named with brackets)
+     - +32.9 ps (flow)
+     - 0
+     - +14.9 ps (flow)
+     - 0
+     - 0
+     -
+     - ``musca_lp.rst``
+   * - low-power top, turnaround in its strip, buffer names without brackets
+     - 6ae0ef4
+     - whole sign-off: SIGNOFF OPEN (mutants 25 of 30); own checks pass
+     - +46.3 ps
+     - 0
+     - +13.4 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 16,723 synthesized, 2,349 hold cells, 201.14 mW
+     - ``musca_lp.rst``

@@ -136,9 +136,11 @@ says = "views differ from flat"
 needs = ["build/lp/musca_tile/6_final.v", "build/lp/musca_top/6_final.v", "build/lp/musca_tile/6_final.spef", "build/lp/musca_top/6_final.spef", "build/lp/musca_tile/views/musca_tile_ss.lib"]
 release = true
 
+# With the inferred gates shut in idle, the root gate open alone kept idle power at 13.3% of full load
+# (under the 15% limit), so the fault opens every clock gate of the tile.
 [[fault]]
-name = "root_gate_open"
-build = "python3 tests/faults/open_root_gate.py build/lp/musca_tile/6_final.v"
+name = "tile_gates_open"
+build = "python3 tests/faults/open_tile_gates.py build/lp/musca_tile/6_final.v"
 command = "make check-idle-power CHECK_FROM_FLOW=1 GRADE=lp DESIGN_JSON=designs/musca_top_lp.json"
 says = "FAIL idle power"
 needs = ["build/lp/musca_tile/6_final.v", "build/lp/musca_top/6_final.v", "build/lp/musca_tile/6_final.spef", "build/lp/musca_top/6_final.spef"]
