@@ -425,3 +425,21 @@ records beside this table give the paths, causes and fixes.
      - 0 (deck: none beyond stock)
      - 16,723 synthesized, 2,349 hold cells, 201.14 mW
      - ``musca_lp.rst``
+   * - release 1.3: fresh checkout, layouts, ``make signoff``, ``make
+       handoff``, ``make signoff-g1229``, ``make handoff-g1229``, ``make
+       signoff-lp``, ``make handoff-lp``, release runs of the low-power build
+     - 4ab6853, fast-forwarded to 42b6590 before the low-power sign-off
+     - low-power tile SIGNOFF PASS, top SIGNOFF OPEN (mutants), own checks
+       pass; release runs: tile SIGNOFF PASS (faults 6 of 6), top SIGNOFF
+       FAIL (mutants; faults 11 of 11); releases 1.0 to 1.2 as before, their
+       hand-offs equal to those of f9ce936 and 85ca475
+     - tile +36.6 ps, top +46.3 ps
+     - 0
+     - tile +11.3 ps, top +13.4 ps
+     - 0 at both low-power levels
+     - 0 (deck: none beyond stock)
+     - tile 16,714 and top 16,723 synthesized; 8.997 and 201.14 mW
+     - ``release_1.3.rst``, ``musca_tile_lp_signoff.txt``,
+       ``musca_top_lp_signoff.txt``, ``musca_tile_lp_release.txt``,
+       ``musca_top_lp_release.txt``, ``flat_timing_lp.txt``,
+       ``handoff_lp_manifest.rst``
