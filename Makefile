@@ -168,6 +168,10 @@ picture-tile: $(TILE_DIR)/3_place.odb
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/$(TILE) $(BUILD)/equiv $(STAMPS)
 
+# Release 1.1's four patches, named one by one: release 1.4's own patch lies in eco/sram_gates and
+# goes only into a second copy, so that releases 1.1 to 1.3 build from the same copy as before.
+RELEASE_11_PATCHES := eco/cases.patch eco/model.patch eco/rtl.patch eco/tb.patch
+
 include tools/top.mk
 include signoff/checks/checks.mk
 include eco/eco.mk

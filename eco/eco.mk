@@ -3,7 +3,7 @@
 
 ECO := musca_top_eco
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := $(RELEASE_11_PATCHES)
 ECO_COPIED := rtl tb model tests/cases
 ECO_INPUTS := $(shell find $(ECO_COPIED) -type f | sort)
 
