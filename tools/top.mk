@@ -13,7 +13,7 @@ TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/l
 TOP_SYNTH_CMD = $(SYNTH_TOOL) tools/synth_top.tcl
 # The grade's top is release 1.1's: the patched copy that eco-source writes in the grade's build folder.
 TOP_SOURCES = $(if $(GRADE),$(addprefix $(ECO_SRC)/,$(TOP_RTL)),$(TOP_RTL))
-TOP_SOURCE_STAMP := $(TOP_RTL) $(if $(GRADE),$(sort $(wildcard eco/*.patch)))
+TOP_SOURCE_STAMP := $(TOP_RTL) $(if $(GRADE),$(RELEASE_11_PATCHES))
 
 .PHONY: top views-top synth-top floorplan-top place-top cts-top route-top eco-top final-top check-top early-top ci-top picture-top scan-in-proof
 
