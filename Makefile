@@ -175,6 +175,8 @@ RELEASE_11_PATCHES := eco/cases.patch eco/model.patch eco/rtl.patch eco/tb.patch
 include tools/top.mk
 include signoff/checks/checks.mk
 include eco/eco.mk
+include eco/sram_gates/sram_gates.mk
+include eco/sram_gates/timing.mk
 
 # simulations of the project's own
 .PHONY: reset-xcheck link-latency scan-shift-tile scan-shift-top ci signoff
@@ -204,7 +206,9 @@ reset-gates:
 # 1,228.8 MHz grade the early checks of the grade tile at placement and of the
 # grade top's synthesis against the committed grade tile views; for the
 # low-power build the same two, and the proof of the placed tile with
-# synthesis's hints for its clock gates.
+# synthesis's hints for its clock gates; for release 1.4's SRAM clock gates
+# the synthesis of the twice-patched RTL, its function checks and the early
+# checks of its netlist.
 CI_CORES ?= 12
 ci:
 	$(MAKE) eco-source
@@ -226,6 +230,9 @@ ci:
 	$(MAKE) GRADE=lp synth-top TOP_TILE_LEF=views/$(TILE)_lp/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_lp/$(TILE)_ss.lib
 	signoff run signoff/$(TOP)_lp.toml --early $(BUILD)/lp/synth/$(TOP)/$(TOP).v -D tile_views=views/$(TILE)_lp \
 		--out $(BUILD)/signoff/ci_$(TOP)_lp.early
+	$(MAKE) lp-eco-synth TOP_TILE_LEF=views/$(TILE)_lp/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_lp/$(TILE)_ss.lib
+	signoff run signoff/$(LP_ECO).toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(LP_ECO)
+	signoff run signoff/$(LP_ECO).toml --early $(LP_ECO_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(LP_ECO).early
 
 # Every level rebuilt from the sources and signed off, tile first, then the
 # project's own checks; then release 1.1's ECO on the rebuilt top, its

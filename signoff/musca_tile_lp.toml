@@ -2,8 +2,10 @@ include = "signoff/musca_tile_lp.limits.toml"
 design = "designs/musca_tile_lp.json"
 patience = 2
 
-# The low-power build of the tile (release 1.3): release 1.1's RTL, clock, outline and pins, implemented
-# again at 904.2 ps for less power, with clock gates inferred by synthesis
+# The low-power build of the tile (release 1.3): release 1.1's RTL, clock, ports and port order,
+# implemented again at 904.2 ps for less power, with clock gates inferred by synthesis. The recovered
+# area took utilization under the band in release 1.1's outline, so the tile has an outline of its
+# own at 58% and 1.5:1 (59.562 x 88.29 um), with its link pins on matched tracks.
 [files]
 synth = "build/lp/synth/musca_tile/musca_tile.v"
 def = "build/lp/musca_tile/6_final.def"

@@ -8,6 +8,7 @@ combinational; internal, switching, leakage) and power/instances.tsv the power o
 NETLIST is the routed netlist that sign-off read (layout/final.v); it is read to find the tile's
 link guard cells, the hold delay cells whose input comes from a link_in port through buffers alone.
 Each instance falls in exactly one unit, and the units must add up to the total of the table.
+At the top, a last table gives each SRAM by Liberty and the cell that drives its clock pin.
 """
 import json
 import re
@@ -147,9 +148,23 @@ def main():
                      f"{sum(r[2] for r in own):.3f}", f"{sum(r[3] for r in own):.4f}", f"{sum(r[4] for r in own):.3f}",
                      f"{100 * sum(r[4] for r in own) / figures['power_mw']:.1f}"])
     body.append(["total", str(sum(r[0] for r in sums.values())), "", "", "", f"{total_mw:.3f}", "100.0"])
+    # each SRAM by Liberty, with the cell that drives its clock pin: its own buffer, or its gate
+    srams = []
+    if level == "top":
+        by_name = {row[0]: row for row in rows}
+        for name, cell, internal, switching, leakage, total in sorted(r for r in rows if r[1].startswith("fakeram")):
+            buffer = "clock_" + re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+            gate = re.sub(r"u_macro$", "u_gate.u_icg", name)
+            clock = by_name.get(gate) or by_name.get(buffer)
+            if clock is None:
+                raise SystemExit(f"power_breakdown: no clock buffer or gate of {name} among the instances")
+            srams.append([name, f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}", f"{leakage * 1e3:.4f}", f"{total * 1e3:.3f}",
+                          f"{clock[0]} ({clock[1]})", f"{clock[5] * 1e3:.4f}"])
     with open(out, "w") as f:
         f.write(table(["sign-off's group", "mW", "%"], groups) + "\n")
         f.write(table(["unit", "cells", "internal mW", "switching mW", "leakage mW", "total mW", "%"], body))
+        if srams:
+            f.write("\n" + table(["SRAM", "internal mW", "switching mW", "leakage mW", "total mW", "clock cell", "its mW"], srams))
     print(f"power_breakdown: {level} {figures['power_mw']:.3f} mW in {len(sums)} units, {len(guards)} link guard cells")
 
 

@@ -1,0 +1,3 @@
+# Libraries, design and constraints: as for the top
+
+source [file dirname [info script]]/../musca_top/setup.tcl
