@@ -155,3 +155,11 @@ short-paths:
 	    cat $(SHORT)/$$level.rst; echo; \
 	  done; } > $(SHORT_DOC)
 	head -20 $(SHORT_DOC)
+
+# Each SRAM macro's clock pulses against its chip-enable-high cycles in the TT workload, simulated on
+# the routed top's netlist with the tiles' RTL.
+SRAM_CLOCK_NETLIST ?= $(CHECK_TOP_NETLIST)
+SRAM_CLOCK_OUT ?= $(CHECKS)/sram_clock
+.PHONY: check-sram-clock
+check-sram-clock:
+	SIM="$(SIM)" tests/sram_clock/run.sh $(SRAM_CLOCK_NETLIST) $(DESIGN_JSON) $(SRAM_CLOCK_OUT)
