@@ -133,3 +133,23 @@ musca_top_lp,setup_slack_ns,0.046283
 musca_top_lp,synth_cells,16723
 musca_top_lp,timed_endpoints,33707
 musca_top_lp,wire_length_um,370919
+musca_top_lp_eco,bench_idle_end_ns,91131.8
+musca_top_lp_eco,bench_idle_start_ns,88419.8
+musca_top_lp_eco,bench_lanes,6
+musca_top_lp_eco,bench_load_end_ns,69906.8
+musca_top_lp_eco,bench_load_start_ns,52318.5
+musca_top_lp_eco,bench_report_cycles,19474
+musca_top_lp_eco,cell_area_um2,3993.7
+musca_top_lp_eco,core_area_um2,137582
+musca_top_lp_eco,die_area_um2,139455
+musca_top_lp_eco,excepted_endpoints,468
+musca_top_lp_eco,exceptions,9
+musca_top_lp_eco,hold_slack_ns,0.006818
+musca_top_lp_eco,max_delays_ns,14.9732
+musca_top_lp_eco,period_ns,0.9042
+musca_top_lp_eco,power_mw,177.743
+musca_top_lp_eco,report_lane_cycles,116844
+musca_top_lp_eco,setup_slack_ns,0.013415
+musca_top_lp_eco,synth_cells,16702
+musca_top_lp_eco,timed_endpoints,33723
+musca_top_lp_eco,wire_length_um,371160
