@@ -267,3 +267,66 @@ root gate. Their enables are timed as clock-gating checks at SS and FF in
 both modes, with the same uncertainty; ``scan_en`` reaches their test enables
 as it reaches the root gate's, so in ``shift`` every gate is open by case
 analysis.
+
+The SRAM clock gates of release 1.4
+-----------------------------------
+
+This section is about the top. Release 1.4 puts a kit clock gate
+(ICGx8DC_ASAP7_75t_SL) in front of each SRAM's clock pin. Its enable is the
+buffered copy of the macro's ``ce`` nearest to it, and its test enable is
+``scan_en``.
+The top's constraints, ``constraints/musca_top.sdc``, read as for release 1.3
+(grade ``lp``, 904.2 ps), time the gates without a new line. The kit's
+Liberty marks these cells as integrated clock gates and gives them setup and
+hold checks on the enable (ENA) and the test enable (SE) against the clock
+pin (CLK). The timer therefore checks each enable as it checks a register's
+data input, with the clock's uncertainty and the 5% derates, and carries the
+clock through the gate to the macro. The top's own unit gates are timed the
+same way: sign-off's timing of release 1.3's top reports a setup and a hold
+slack at the enable of each of its 33 clock gates.
+
+The file's case analysis on ``scan_en`` sets what each mode times at the
+gates:
+
+======  ==================  ============================================================
+mode    ``scan_en``         the SRAM gates
+======  ==================  ============================================================
+func    held at 0           pass the clock in cycles with ``ce``, the enable timed
+shift   held at 1           held open, so the macros see the 10 ns clock in every cycle
+layout  free, whole period  enable and test enable timed, so repair covers ``scan_en``
+======  ==================  ============================================================
+
+In ``shift`` the enable's checks stay, at the 10 ns period. The SRAMs' 10%
+derate names their library cells (``fakeram_*``), so it still covers the
+macros' own delays and does not reach the gates, which take the 5% of every
+kit cell. The port budgets count from the mean clock arrival at the
+registers, which leaves out macros and clock gates, so the gates do not move
+them.
+
+The enable gives up setup margin. Its setup is taken at the gate's clock
+pin, about 40 ps ahead of the macro's, because the gate's own delay and its
+wire into the macro lie between them. The kit asks 77 to 100 ps of setup on
+ENA at SS, where the macro asks 50 ps on ``ce_in``. The gate can stand up to
+55 um and three tree levels from the macro, so the enable must arrive about
+60 to 95 ps before ``ce_in`` needs to. In sign-off's timing of release 1.3's
+top (``func``, SS), the worst setup slack at a ``ce_in`` pin was +114.4 ps,
+at ``u_est_ram[0]`` from the ingress's write bank register, and the next was
++121.7 ps, at the curve store from the selector's state. So the tightest
+enables keep about 20 to 55 ps. The wire to the gate also loads the ``ce``
+net, so the slack at ``ce_in`` itself can fall a little.
+
+Hold is easier at the gate than at ``ce_in``. The kit's hold requirement on
+ENA is below zero at SS and FF, where the macro asks 50 ps on ``ce_in``, and
+the gate's clock comes earlier than the macro's. The worst hold slack at a
+``ce_in`` pin in release 1.3 was +37.7 ps at FF, at the result store.
+
+On the ECO's top every gate's enable is timed at SS and FF in both modes,
+with the same uncertainty as every other path. In sign-off's whole run the
+tightest is the curve store's, +13.4 ps of setup at SS, from the selector's
+state through the curve read logic; that path reached ``ce_in`` with
++121.8 ps in release 1.3. The other enables keep +226 to +377 ps, because
+bank 0's gates take ``ce`` from a buffered copy 35 um away in place of the
+copy at the macros' pins, 56 um below them. Every enable's hold is above
++130 ps at FF. The enable leads ``ce_in`` by 78 to 90 ps for the four gates
+on ``clknet_leaf_5_clk`` and by 53 to 55 ps for the other four, which sit
+closer to their macros' clock (``make sram-timing``).

@@ -10,7 +10,8 @@ to S5. The reading of release 1.1's ECO plan added cases E1 to E5, and the
 review of release 1.0 added findings H1 to H3, and the review of the plan
 for release 1.2, the 1,228.8 MHz grade, added findings P1 to P4, and the
 review of the plan for release 1.3, the power recovery, added findings L1 to
-L4. Each row gives the
+L4, and the review of the plan for release 1.4, the SRAM clock gates, added
+findings Q1 to Q5. Each row gives the
 failing case, its severity, the fix now in the specification (or why there is
 none), and the test or run that covers it. Runs are the testbench's runs by
 their plusargs (``test=NAME``); "flat timing" is the project's timing of the
@@ -414,6 +415,59 @@ whole hierarchy.
        gate, and all 398 registers that release 1.1's tile sets in reset set;
        it fails with the root gate held shut); the four-state reset
        simulation of the top
+   * - Q1
+     - The ECO make rules applied every patch under ``eco/``, sorted, to the
+       one patched copy that releases 1.1 to 1.3 build from, so a new patch
+       there would have put the SRAM gates into all three.
+     - serious
+     - Release 1.1's four patches are named one by one where the copy is
+       made; the gates' patch lies in ``eco/sram_gates`` and goes into a
+       second copy made from release 1.3's.
+     - the release 1.4 build: releases 1.1, 1.2 and 1.3 rebuilt on main and
+       their hand-offs compared file by file with builds of f9ce936, 85ca475
+       and 42b6590, each in a checkout of its own (``runs/release_1.4.rst``)
+   * - Q2
+     - Hand-offs could not be compared with committed manifests, since GDS
+       and SPEF carry dates and releases 1.0 and 1.1 had no full manifest.
+     - serious
+     - Each earlier hand-off is built again from its own commit and compared
+       file by file (``flow/lib/handoff_compare.py``: SPEF without its date
+       line, GDS with its dates zeroed); manifests hold date-free digests.
+     - ``runs/release_1.4.rst``; ``runs/handoff_lp_manifest.rst`` and
+       ``runs/handoff_lp_eco_manifest.rst``
+   * - Q3
+     - ICGx4 and ICGx5 are 21 to 32 ps slower than the BUFx12f into the
+       macro's pin and wire, the DC gates are 30 sites wider, and the frozen
+       table kept only ports, pins and outline.
+     - serious
+     - The gate is ICGx8DC_ASAP7_75t_SL on the nearest free sites, moving no
+       cell; the configuration keeps placement and clock tree, with the
+       swapped cells (and the macros they clock, which the clock tree check
+       counts) as exceptions, and goals on the ECO's size; ``scan_en`` is
+       routed with the enables.
+     - ``musca_top_lp_eco``'s frozen and goal checks (0 cells moved, 51
+       added, 8 removed); the arrival table in ``runs/musca_top_lp_eco.rst``,
+       where two macros end 19.6 and 19.9 ps later against the 15 ps target
+   * - Q4
+     - Bench assertions inside the design cannot run, and a gate held open
+       changes no output.
+     - serious
+     - No bench assertion. The project's SRAM clock check compares each
+       macro's clock pulses with its ce-high cycles in the TT workload's
+       gate-level simulation; the specification states how each reader loads
+       read data.
+     - ``make check-sram-clock`` on the ECO's top, with the faults
+       ``sram_gate_open`` (the check fails) and ``sram_gate_shut`` (the
+       testbench fails)
+   * - Q5
+     - The rule that every clock gate is open in reset contradicts the SRAM
+       gates, which stay shut in reset.
+     - minor
+     - The rule is restated for gates with registers behind them, and the
+       SRAM gates are named as the exception (specification, section Release
+       1.4).
+     - the four-state reset simulation of the twice-patched RTL (``make
+       reset-xcheck-lp-eco``); the specification's text
 
 The third reading also checked the Gram schedule term by term (every term
 once, in link order, with the model's signs), the reuse of the tone register

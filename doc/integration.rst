@@ -73,7 +73,8 @@ place for the engine. For the chip:
   test patterns must be generated for the grade's netlist.
 
 Figures of the grade's release build are in the README, section Release 1.2,
-and in ``runs/release_1.2.rst``. 
+and in ``runs/release_1.2.rst``.
+
 Release 1.3: the low-power build
 --------------------------------
 
@@ -107,8 +108,88 @@ power (``musca_top_lp``, ``GRADE=lp``). For the chip:
   test patterns must be generated for its netlist.
 
 Figures are from the low-power build of commit 6ae0ef4 (``runs/musca_lp.rst``)
-and the release build in the README, section Release 1.3. The rest of these
-notes describe release 1.1.
+and the release build in the README, section Release 1.3.
+
+Release 1.4: SRAM clock gates
+-----------------------------
+
+Release 1.4 puts a clock gate in front of each of the eight SRAMs of release
+1.3's top, as a power ECO on release 1.3's routed database
+(``musca_top_lp_eco``). A macro is then clocked only in the cycles in which
+its chip enable is high. For the chip:
+
+* Outline, signal pins (edge, layer, track and order), supply pins on the M7
+  straps, obstructions by layer and the routing layers are release 1.3's,
+  and so release 1.1's. The ECO moves no pin and the top's LEF equals release
+  1.3's, so floorplan, pin routing and supply connection need no change. The
+  tile and its views are release 1.3's, and the SRAMs keep their places.
+* The top's netlist, GDS, parasitics, Liberty views and the constraints of
+  each mode are written again from the ECO's database, in release 1.3's list
+  of top files, and the chip's timing, power and IR analyses must take them.
+* Eight gates replace the eight SRAM clock buffers (see below). No other
+  cell moves, and only the nets at the gates' pins, and any that the ECO's
+  timing repair changes, are routed again.
+* ``clk`` stays at 904.2 ps with the same uncertainty, derates and port
+  budgets. The port budgets count from the mean clock arrival at the top's
+  registers, which leaves out macros and clock gates, so the gates do not
+  move it.
+* Power on the TT workload is 177.7 mW against a goal of at most 181.0 mW
+  (release 1.3: 201.1 mW). The kit's SRAM model charges every clock edge
+  whatever the chip enable holds, so the saving is an estimate. The SRAMs are still taken at 3 mW each besides
+  their Liberty figure, for power and for IR drop.
+* Resets behave at the pins as in release 1.3. The SRAM gates stay shut
+  while the top is in reset, because the macros have no reset and no access
+  starts in reset.
+* ``scan_en`` also drives the gates' test enables. In shift every gate is
+  open, so the SRAMs see the shift clock as in release 1.3. No flop is
+  added, so the chains, their order and lengths are release 1.3's. The
+  netlist is new, so the test patterns must be generated for it.
+
+Each gate takes the place of its SRAM's own BUFx12f, beside a leaf of the
+top's register tree, and drives the same wire into the macro's clock pin, so
+the tree above it does not change. The cell is ICGx8DC_ASAP7_75t_SL, one of
+the kit's two DC gates: into the macro's 25 fF pin and up to 55 um of wire
+they come within 1 to 8 ps of the buffer at SS by the kit's Liberty, where
+ICGx4 and ICGx5 are 21 to 32 ps slower, and the SLVT cell asks less setup on
+its enable than the LVT one. A DC gate is 2.592 um wide against the buffer's
+0.972 um, so each gate stands on the nearest free sites, 0.27 to 4.32 um from
+its buffer's place.
+
+======================================  ==========================================
+gate                                    clocks
+======================================  ==========================================
+``u_est_ram[k].u_sram.u_gate.u_icg``    ``u_est_ram[k].u_sram.u_macro``, k = 0 to 5
+``u_result_ram.u_gate.u_icg``           ``u_result_ram.u_macro``
+``u_curve_ram.u_gate.u_icg``            ``u_curve_ram.u_macro``
+======================================  ==========================================
+
+=====  ==================================================================
+pin    net
+=====  ==================================================================
+CLK    the register tree's net that drove the SRAM's BUFx12f
+GCLK   the wire into the macro's ``clk`` pin, as before
+ENA    the chip enable, from the buffered copy nearest to the gate
+SE     ``scan_en``, from a net of its buffer tree
+=====  ==================================================================
+
+A gate's clock pin loads the tree net above it with 5.94 fF in place of the
+buffer's 2.26 fF. Six macros are clocked within 15 ps of release 1.3's
+arrival at SS (0.6 to 11.5 ps later). ``u_est_ram[4]`` and ``[5]`` are 19.6
+and 19.9 ps later, because the four gates on ``clknet_leaf_5_clk`` slow the
+slew into ``clkbuf_leaf_7_clk``, whose net carries their gates, and the
+registers behind ``u_gram.g_slot[1]`` on that net moved with them (298.4 to
+319.2 ps). Sign-off's timing of the top passes with them, and the limits on
+insertion and skew are release 1.3's (run record *Release 1.4: SRAM clock
+gates on release 1.3's top*).
+
+A real memory that replaces a model gets a clock edge only in the cycles of
+an access, so it must not need idle clock edges (for a refresh or a
+power-down sequence, for example). Its read data may hold or change between
+accesses, since every reader loads read data in the cycle after its read,
+and the one load in reset (the Gram unit's) is never used (*Musca-CQI
+specification*, section Release 1.4: SRAM clock gates).
+
+The rest of these notes describe release 1.1.
 
 Pins
 ----

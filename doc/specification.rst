@@ -366,7 +366,9 @@ u_curve_ram     fakeram_256x64   1      MI-to-SINR curves, from the register por
 ==============  ===============  =====  =============================================
 
 All are single-ported with a registered read and no write mask, each behind its
-own wrapper. Read data is used only in the cycle after a read.
+own wrapper. Read data is used only in the cycle after a read. From release
+1.4 each wrapper also holds a clock gate, which clocks its macro only in the
+cycles of an access (see `Release 1.4: SRAM clock gates`_).
 
 Estimate store
   The ingress writes tone ``t`` of the fill bank at address ``t`` after its
@@ -449,8 +451,9 @@ Both resets are active low and synchronous to their own clock, because ASAP7
 scan flops have no asynchronous reset. The top registers ``rst_n`` at the port
 and sends it to the tiles through three more register stages (the tile
 registers it once more), so ``rst_n`` must be held low for at least six
-cycles. Every clock gate is open while its domain is in reset. ``est_ready``
-and ``rpt_valid`` are registers that take the raw ``rst_n`` as their own
+cycles. Every clock gate is open while its domain is in reset. The SRAM clock
+gates of release 1.4 are the exception (see `Release 1.4: SRAM clock gates`_).
+``est_ready`` and ``rpt_valid`` are registers that take the raw ``rst_n`` as their own
 synchronous reset, so both are low from the first edge at which ``rst_n`` is
 sampled low, one edge before the registered reset acts on the rest of the
 domain. A combinational AND with the port would leave a port-to-port path that
@@ -694,3 +697,160 @@ Power, release 1.1 in brackets: the tile 8.997 mW on its own workload
 flat idle power check (250.3 mW, -11.4%); the top 201.1 mW on the TT
 workload (231.8 mW, -13.2%), with its own cells at 8.29 mW (8.57 mW). The
 power tables by group and unit are in ``runs/musca_lp.rst``.
+
+Release 1.4: SRAM clock gates
+-----------------------------
+
+Release 1.4 puts a clock gate in front of each of the eight SRAM macros, as a
+power ECO on release 1.3's routed top (configuration ``musca_top_lp_eco``).
+The kit's SRAM model charges 1.345 pJ on every rising and every falling clock
+edge, whatever ``ce_in`` holds, so each macro draws about 2 x 1.345 pJ x
+1.10592 GHz = 2.98 mW of clock power, although its chip enable is high in a
+few percent of the cycles at most. The change is a patch of the two wrappers and the top, applied to a second copy of
+the RTL made from the patched copy that releases 1.1 to 1.3 build from. That
+copy, ``rtl/`` and release 1.1's patches stay as they are, so make still
+rebuilds release 1.3's database.
+
+What it keeps: the function, every cycle count and port, the clock, the
+register port, the tile and its views, the top's outline, pins, pin order and
+SRAM places, the place of every cell other than the gates, and the clock tree
+above each SRAM.
+
+What it changes:
+
+* Each SRAM wrapper (``musca_sram_256x128``, ``musca_sram_256x64``) has one
+  ``musca_clock_gate``, ``u_gate``, between its ``clk`` and the macro's clock
+  pin. The gate's enable is the wrapper's ``ce``, which also drives the
+  macro's ``ce_in``, and its test enable is a new wrapper input ``scan_en``,
+  wired from the top's ``scan_en`` port. A macro is therefore clocked exactly
+  in the cycles in which ``ce`` is high, which are the cycles in which it
+  already sampled ``ce_in`` high, so every read and write behaves as before.
+* In the layout the gate (ICGx8DC_ASAP7_75t_SL) takes the place of the
+  SRAM's own BUFx12f beside a leaf of the register tree and drives the same
+  wire into the macro's clock pin, so the tree above it does not change. Its
+  enable is the buffered copy of ``ce`` nearest to it, which carries the
+  same value as the copy at ``ce_in``. No other cell moves,
+  and only the clock, enable and ``scan_en`` nets that change, and any that
+  the ECO's timing repair changes, are routed again.
+* The specification's reset rule for clock gates is restated, with the SRAM
+  gates as its exception (under Reset below).
+
+The wrapper's ports:
+
+===========  =========  ========================================================
+port         direction  use
+===========  =========  ========================================================
+``clk``      in         ``clk``, into the gate
+``scan_en``  in         new in release 1.4, the gate's test enable
+``ce``       in         chip enable, the macro's ``ce_in`` and the gate's enable
+``we``       in         write, with ``ce``
+``addr``     in         word address
+``wdata``    in         write data
+``rdata``    out        read data, registered in the macro
+===========  =========  ========================================================
+
+Readers of the SRAMs
+  Nothing that reads ``rdata`` changes. We checked every wrapper instance in
+  the RTL that releases 1.1 to 1.3 build from, to find which unit loads its
+  read data and on which strobe. Each reader loads read data on its read
+  strobe registered once, that is in the cycle after the read, and that
+  registered strobe is cleared by the reset. No other logic reads the SRAMs,
+  and the register port writes the curve store but cannot read it back.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - SRAMs
+       - reader
+       - read strobe (the access's ``ce``)
+       - registered once as
+       - register loaded
+       - in reset
+     * - ``u_est_ram[0:5]``
+       - channel Gram unit (``u_gram``)
+       - the sequencer's ``read_valid`` (``est_read``), for the three SRAMs
+         of ``read_bank``
+       - ``gram_load`` in the sequencer, with the bank in ``load_bank``
+       - ``tone_word``, the 384 bits of bank ``load_bank``, through
+         ``u_hold_gate``
+       - loads in every cycle
+     * - ``u_result_ram``
+       - selector (``u_selector``)
+       - ``result_read``, in states ``SCAN`` and ``REREAD`` and not in a
+         cycle of a collector write
+       - ``scan_data`` or ``reread_data``
+       - ``read_word``, 128 bits
+       - does not load
+     * - ``u_curve_ram``
+       - selector (``u_selector``)
+       - ``curve_read``, the state ``CURVE``
+       - ``entry_valid``
+       - ``sinr``, the byte that the registered ``entry`` picks
+       - does not load
+
+  The Gram unit is the one reader that also loads during reset. Its hold
+  gate is enabled by ``load`` or by the reset, as every clock gate with
+  registers behind it, so ``tone_word`` takes whatever the estimate SRAMs
+  show in every cycle of reset. ``tone_word`` has no reset and nothing reads
+  it before the next load, because ``gram_start`` follows ``gram_load`` by
+  one cycle and the Gram unit starts a tone only on ``gram_start``. The
+  selector's strobes are cleared once the reset acts, so it loads nothing
+  in reset.
+
+Read data between accesses
+  The kit's SRAM model drives ``rd_out`` to X on every clock edge without
+  ``ce_in``. In releases 1.0 to 1.3 the macro saw such an edge in every idle
+  cycle, so a reader that used read data later than the cycle after its read
+  took X in simulation, and that X marked the late use. With the gate the
+  macro sees no edge without ``ce``, so ``rd_out`` holds the word of its last
+  access until the next one, and that mark is gone. The readers do not
+  change, so we record this here and test nothing new for it. In reset the
+  Gram unit now loads the word of the last access before the reset, where it
+  loaded X before.
+
+Reset
+  The rule for clock gates, restated for release 1.4: every clock gate with
+  registers behind it is open while its domain is in reset, and a register
+  with a synchronous reset that has a gate of its own keeps that reset in the
+  gate's enable. The SRAM gates are the exception. The macros have no reset,
+  and ``ce`` is low throughout reset (from the first edge at which the
+  registered reset acts), because the ingress's and the collector's write
+  strobes, the sequencer's ``read_valid`` and the selector's states are reset
+  registers and the register block's curve write is qualified by the reset.
+  So the SRAM gates stay shut in reset, and their enable has no reset term.
+  An access whose strobe was set before that edge still takes place at it,
+  as in release 1.3. The first access after
+  a reset ends opens the gate in the same cycle as ``ce``, since the gate's
+  latch follows ``ce`` in the low phase of every cycle and passes the edge at
+  which the macro samples ``ce_in``.
+
+Scan
+  In shift ``scan_en`` holds every gate open through its test enable, so the
+  SRAMs see the shift clock as in release 1.3. In capture ``scan_en`` is 0,
+  and a macro is clocked only with ``ce``, as in function. The ECO adds no
+  flop, so the chains are release 1.3's.
+
+Power
+  The saving is an estimate, because it rests on the kit's SRAM model, which
+  charges every clock edge the same and has a typical view only:
+
+  ================================================  ===========  =================================
+  figure, TT workload                               release 1.3  release 1.4
+  ================================================  ===========  =================================
+  top, with each SRAM at 3 mW besides its Liberty   201.1 mW     177.7 mW (goal: at most
+                                                                 181.0 mW), an estimate
+  SRAMs by the kit's Liberty                        24.9 mW      1.7 mW, an estimate
+  the top's own cells                               8.29 mW      8.09 mW, the gates included
+  ================================================  ===========  =================================
+
+  In release 1.3 the eight macros' clock power was 8 x 2.98 = 23.8 mW,
+  nearly all of the SRAMs' internal power. With the gates it follows each macro's
+  share of cycles with ``ce`` high in the workload's load window: 5.20% for
+  each SRAM of estimate bank 0, 1.08% for bank 1, 2.88% for the result store
+  and 0.087% for the curve store (run record *Release 1.4: SRAM clock gates
+  on release 1.3's top*, section Before the ECO). About 0.65 mW of clock
+  power remains, and sign-off measured 0.656 mW. Release 1.4's figure is
+  measured as release 1.3's was, with the same workload, seed, load window,
+  corner and tiles.
+  The specification's 3 mW a macro for power and IR drop stays. A gate held
+  open changes no output at the ports, only this power.
