@@ -443,3 +443,29 @@ records beside this table give the paths, causes and fixes.
        ``musca_top_lp_signoff.txt``, ``musca_tile_lp_release.txt``,
        ``musca_top_lp_release.txt``, ``flat_timing_lp.txt``,
        ``handoff_lp_manifest.rst``
+   * - SRAM gate ECO, first: ICGx8DC_SL gates, enables from the nearest copy
+       of ``ce``, delay cells at every endpoint under 10 ps of hold
+     - working tree before 57802f7 (the scripts then differed in the hold
+       margin and the delay cells' places)
+     - whole sign-off: SIGNOFF FAIL (electrical: two delay cells about
+       100 um from their loads, slew 0.35 ns; frozen: the eight macros
+       counted as clock tree changes; mutants 25 of 30)
+     - +14.4 ps
+     - 0
+     - +3.3 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 31 added, 8 removed; 177.75 mW
+     - ``musca_top_lp_eco.rst``
+   * - SRAM gate ECO: delay cells beside their pins only where hold fell,
+       enable buffer beside its driver, the macros in the frozen exceptions
+     - 27f2eab
+     - whole sign-off with ``--record``: SIGNOFF OPEN (mutants 25 of 30);
+       own checks pass
+     - +13.4 ps
+     - 0
+     - +6.8 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 51 added, 8 removed, 0 moved; 177.74 mW
+     - ``musca_top_lp_eco.rst``
