@@ -469,3 +469,20 @@ records beside this table give the paths, causes and fixes.
      - 0 (deck: none beyond stock)
      - 51 added, 8 removed, 0 moved; 177.74 mW
      - ``musca_top_lp_eco.rst``
+   * - release 1.4: fresh checkout, ``make signoff``, ``make
+       signoff-g1229``, ``make signoff-lp``, ``make signoff-lp-eco``, the four
+       hand-offs, release run of the ECO's top; hand-offs of f9ce936, 85ca475
+       and 42b6590 built again and compared
+     - 27f2eab, fast-forwarded to f5e41fb before any release 1.4 step
+     - ECO top SIGNOFF OPEN (mutants), own checks pass; release run SIGNOFF
+       FAIL (mutants; faults 13 of 13); releases 1.0 to 1.3 as before, their
+       hand-offs equal to those of their own commits
+     - +13.4 ps
+     - 0
+     - +6.8 ps
+     - 0 (the ECO's incremental route)
+     - 0 (deck: none beyond stock)
+     - 16,702 synthesized, 51 added, 8 removed; 177.74 mW
+     - ``release_1.4.rst``, ``musca_top_lp_eco_signoff.txt``,
+       ``musca_top_lp_eco_release.txt``, ``flat_timing_lp_eco.txt``,
+       ``handoff_lp_manifest.rst``, ``handoff_lp_eco_manifest.rst``
