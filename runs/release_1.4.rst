@@ -124,4 +124,6 @@ CI
 beside the release build: exit 0 in 1,287 s (21.5 min). For release 1.4 it
 synthesizes the twice-patched RTL, runs sign-off's lock, design and bench
 checks of ``musca_top_lp_eco`` and its early checks on that netlist. The
-ECO's layout, whole run, own checks and release run are not in CI.
+ECO's layout, whole run, own checks and release run are not in CI. On a
+clean clone of commit 3968b94, with nothing else running, it ended with exit
+0 in 885 s (14.8 min).
