@@ -177,6 +177,7 @@ include signoff/checks/checks.mk
 include eco/eco.mk
 include eco/sram_gates/sram_gates.mk
 include eco/sram_gates/timing.mk
+include flow/musca_top_compact/compact.mk
 
 # simulations of the project's own
 .PHONY: reset-xcheck link-latency scan-shift-tile scan-shift-top ci signoff

@@ -30,7 +30,7 @@ KINDS = [
 
 
 # a grade whose files come from targets of its own, not from the levels' targets with GRADE=...
-OWN_TARGETS = {"lp_eco": "lp-eco"}
+OWN_TARGETS = {"lp_eco": "lp-eco", "compact": "compact"}
 
 
 def file_digest(path):

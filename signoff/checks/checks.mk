@@ -24,6 +24,15 @@ CHECK_TILE_DEF ?= $(TILE_DIR)/6_final.def
 CHECK_TOP_DEF ?= $(TOP_DIR)/6_final.def
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
 CHECK_IR_DIR ?= $(TOP_SIGNOFF)/ir
+# the top's flow settings and its grid check's flow (a derivative names its own)
+TOP_SETTINGS ?= flow/$(TOP)/settings.tcl
+GRID_FLOW_DIR ?= flow/$(TOP)
+
+# Each check first names what it reads and the die of the layout that it judges.
+define check_input
+	@printf '%s: reads %s; die %s\n' '$(1)' '$(2)' \
+		"$$(awk '/^DIEAREA/ { printf "%.3f x %.3f um of %s", $$7 / 1000, $$8 / 1000, FILENAME }' $(3) 2>/dev/null || echo '(no $(3))')"
+endef
 SUPPLY_NETS := VDD VSS
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -52,7 +61,7 @@ $(CHECKS)/flat/%.txt: FORCE
 	CHECK_MODE=$(call session_mode,$*) CHECK_CORNER=$(call session_corner,$*) CHECK_SLACKS=$@ \
 		TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(call check_top_spef,$(call session_corner,$*)) \
 		TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(call check_tile_spef,$(call session_corner,$*)) \
-		TOP_SDC=$(TOP_SDC) TOP_SETTINGS=flow/$(TOP)/settings.tcl \
+		TOP_SDC=$(TOP_SDC) TOP_SETTINGS=$(TOP_SETTINGS) \
 		$(PNR) signoff/checks/flat_timing.tcl > $(@:.txt=.log) 2>&1 || true
 	test -s $@ || { tail -20 $(@:.txt=.log); exit 1; }
 
@@ -64,42 +73,50 @@ $(CHECKS)/views/%.txt: FORCE
 		$(PNR) signoff/checks/views_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
 check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session).txt)
+	$(call check_input,flat timing,$(CHECK_TOP_NETLIST) $(call check_top_spef,ss) $(CHECK_TILE_NETLIST),$(CHECK_TOP_DEF))
 	status=0; for session in $(FLAT_SESSIONS); do \
 		grep -h -E '^(FIGURE|FAIL)' $(CHECKS)/flat/$$session.log; \
 		grep -q '^flat_timing .*: pass$$' $(CHECKS)/flat/$$session.log || status=1; \
 	done; exit $$status
 
 check-views-vs-flat: $(foreach session,$(VIEW_SESSIONS),$(CHECKS)/flat/$(session).txt $(CHECKS)/views/$(session).txt)
+	$(call check_input,views against flat,$(CHECK_TOP_NETLIST) $(TILE_VIEWS)/$(TILE)_*.lib,$(CHECK_TOP_DEF))
 	python3 signoff/checks/views_vs_flat.py $(VIEWS_LIMIT_PS) $(CHECKS)/views_vs_flat.rst \
 		$(CHECKS)/flat $(CHECKS)/views $(VIEW_SESSIONS)
 
 check-link-tracks:
+	$(call check_input,link tracks,$(CHECK_TILE_LEF),$(CHECK_TILE_DEF))
 	python3 signoff/checks/link_tracks.py $(CHECK_TILE_LEF)
 
 check-vt-share:
+	$(call check_input,SLVT share,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_TOP_DEF))
 	python3 signoff/checks/vt_share.py $(CHECK_TILE_NETLIST) $(TILE) $(SLVT_LIMIT_PCT)
 	python3 signoff/checks/vt_share.py $(CHECK_TOP_NETLIST) $(TOP) $(SLVT_LIMIT_PCT)
 
 # The top's aspect and channels are held by its layout check, run here on the final DEF.
 check-utilization:
+	$(call check_input,utilization,$(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(TOP_SETTINGS),$(CHECK_TOP_DEF))
 	python3 signoff/checks/utilization.py $(CHECK_TILE_DEF) $(UTILIZATION_PCT) $(UTILIZATION_WINDOW) $(CELL_LEFS)
-	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SETTINGS=flow/$(TOP)/settings.tcl TILE_LEF=$(CHECK_TILE_LEF) \
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SETTINGS=$(TOP_SETTINGS) TILE_LEF=$(CHECK_TILE_LEF) \
 		$(PNR) flow/checks/check_top.tcl
 
 # Activity comes from the RTL workload, mapped onto the routed top's and every tile's registers, and
 # power is taken flat at TT as sign-off takes it.
 check-idle-power:
+	$(call check_input,idle power,$(CHECK_TOP_NETLIST) $(call check_top_spef,tt) $(DESIGN_JSON),$(CHECK_TOP_DEF))
 	DESIGN_JSON=$(DESIGN_JSON) SIM="$(SIM)" PNR="$(PNR)" OUT=$(CHECKS)/power_top TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		TOP_SPEF=$(call check_top_spef,tt) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(call check_tile_spef,tt) \
 		TOP_SDC=$(TOP_SDC) CHECK_CORNER=tt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) signoff/checks/idle_power.sh
 
 check-tile-current:
+	$(call check_input,tile current,$(CHECK_IR_DIR) $(CHECK_TOP_DEF),$(CHECK_TOP_DEF))
 	$(foreach net,$(SUPPLY_NETS),python3 signoff/checks/tile_current.py $(CHECK_IR_DIR)/$(net).current.csv \
 		$(CHECK_TOP_DEF) $(CHECK_TILE_LEF) &&) true
 
 # A grade's top abstract against the released one: the outline and every pin, name, layer and shape.
 .PHONY: check-top-pins
 check-top-pins:
+	$(call check_input,top pins,$(TOP_VIEWS)/$(TOP).lef,$(CHECK_TOP_DEF))
 	python3 flow/checks/lef_pins_equal.py views/$(TOP)/$(TOP).lef $(TOP_VIEWS)/$(TOP).lef
 
 # The top's static drop on its placed database, before routing lets sign-off judge it: the tiles at
@@ -110,9 +127,10 @@ GRID_STAGE ?= 3_place
 GRID_TILE_POWER_MW ?= $(shell grep '^$(TILE)$(GRADE_SUFFIX),power_mw,' runs/signoff.csv | cut -d, -f3)
 .PHONY: check-grid
 check-grid:
+	$(call check_input,grid,$(TOP_DIR)/$(GRID_STAGE).odb,$(TOP_DIR)/$(GRID_STAGE).def)
 	test -n "$(GRID_TILE_POWER_MW)" || { echo "check-grid: no recorded power of $(TILE)$(GRADE_SUFFIX)"; exit 1; }
 	mkdir -p $(CHECKS)/grid
-	FLOW_DIR=flow/$(TOP) FLOW_STAGE=grid_check FLOW_CORNER=tt FLOW_INPUT=$(TOP_DIR)/$(GRID_STAGE).odb \
+	FLOW_DIR=$(GRID_FLOW_DIR) FLOW_STAGE=grid_check FLOW_CORNER=tt FLOW_INPUT=$(TOP_DIR)/$(GRID_STAGE).odb \
 		FLOW_OUTPUT=$(CHECKS)/grid/$(GRID_STAGE) SDC_FILE=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
 		GRID_TILE_POWER_MW=$(GRID_TILE_POWER_MW) GRID_LIMIT_PCT=1.5 \
 		$(PNR) flow/lib/stage.tcl > $(CHECKS)/grid/$(GRID_STAGE).log 2>&1 || { tail -5 $(CHECKS)/grid/$(GRID_STAGE).log; exit 1; }
@@ -162,4 +180,5 @@ SRAM_CLOCK_NETLIST ?= $(CHECK_TOP_NETLIST)
 SRAM_CLOCK_OUT ?= $(CHECKS)/sram_clock
 .PHONY: check-sram-clock
 check-sram-clock:
+	$(call check_input,SRAM clock,$(SRAM_CLOCK_NETLIST) $(DESIGN_JSON),$(CHECK_TOP_DEF))
 	SIM="$(SIM)" tests/sram_clock/run.sh $(SRAM_CLOCK_NETLIST) $(DESIGN_JSON) $(SRAM_CLOCK_OUT)

@@ -1,0 +1,2 @@
+source [file dirname [info script]]/../musca_top/route.tcl
+source [file dirname [info script]]/enables.tcl
