@@ -209,7 +209,8 @@ reset-gates:
 # low-power build the same two, and the proof of the placed tile with
 # synthesis's hints for its clock gates; for release 1.4's SRAM clock gates
 # the synthesis of the twice-patched RTL, its function checks and the early
-# checks of its netlist.
+# checks of its netlist; for release 1.5's compact top its flow through placement, the
+# floorplan and scan targets on it, and its lock and early checks on the placed layout.
 CI_CORES ?= 12
 ci:
 	$(MAKE) eco-source
@@ -234,6 +235,10 @@ ci:
 	$(MAKE) lp-eco-synth TOP_TILE_LEF=views/$(TILE)_lp/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_lp/$(TILE)_ss.lib
 	signoff run signoff/$(LP_ECO).toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(LP_ECO)
 	signoff run signoff/$(LP_ECO).toml --early $(LP_ECO_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(LP_ECO).early
+	$(MAKE) compact-place TOP_TILE_LEF=views/$(TILE)_lp/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_lp/$(TILE)_ss.lib
+	$(MAKE) GRADE=lp check-compact-placed
+	signoff run signoff/$(COMPACT).toml --only lock -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(COMPACT)
+	signoff run signoff/$(COMPACT).toml --early $(COMPACT_DIR)/3_place.def --out $(BUILD)/signoff/ci_$(COMPACT).early
 
 # Every level rebuilt from the sources and signed off, tile first, then the
 # project's own checks; then release 1.1's ECO on the rebuilt top, its

@@ -117,6 +117,13 @@ $(COMPACT_DIR)/views/$(TOP).lef: $(COMPACT_DIR)/6_final.odb $(COMPACT_DIR)/6_fin
 
 endif
 
+# floorplan and scan targets on the placed compact top, with its own settings
+.PHONY: check-compact-placed
+check-compact-placed:
+	$(call check_input,placed compact top,$(COMPACT_DIR)/3_place.def $(COMPACT_FLOW_DIR)/settings.tcl,$(COMPACT_DIR)/3_place.def)
+	CHECK_DEF=$(COMPACT_DIR)/3_place.def CHECK_SETTINGS=$(COMPACT_FLOW_DIR)/settings.tcl TILE_LEF=$(or $(CHECK_TILE_LEF),views/$(TILE)_lp/$(TILE).lef) \
+		$(PNR) flow/checks/check_top.tcl
+
 # The top's abstract against release 1.3's, whose signal pins are release 1.1's (views/musca_top): every
 # pin where the derived outline puts it.
 COMPACT_HELD_CURVE_BOTTOM := $(shell sed -n 's/^set held_curve_bottom //p' $(COMPACT_FLOW_DIR)/settings.tcl)
