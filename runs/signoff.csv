@@ -73,6 +73,26 @@ musca_top,setup_slack_ns,0.057416
 musca_top,synth_cells,16596
 musca_top,timed_endpoints,33571
 musca_top,wire_length_um,373845
+musca_top_compact,bench_idle_end_ns,91131.8
+musca_top_compact,bench_idle_start_ns,88419.8
+musca_top_compact,bench_lanes,6
+musca_top_compact,bench_load_end_ns,69906.8
+musca_top_compact,bench_load_start_ns,52318.5
+musca_top_compact,bench_report_cycles,19474
+musca_top_compact,cell_area_um2,4083.67
+musca_top_compact,core_area_um2,131651
+musca_top_compact,die_area_um2,133485
+musca_top_compact,excepted_endpoints,468
+musca_top_compact,exceptions,9
+musca_top_compact,hold_slack_ns,0.011983
+musca_top_compact,max_delays_ns,14.9732
+musca_top_compact,period_ns,0.9042
+musca_top_compact,power_mw,178.008
+musca_top_compact,report_lane_cycles,116844
+musca_top_compact,setup_slack_ns,0.039277
+musca_top_compact,synth_cells,16702
+musca_top_compact,timed_endpoints,33723
+musca_top_compact,wire_length_um,394194
 musca_top_eco,bench_idle_end_ns,91131.8
 musca_top_eco,bench_idle_start_ns,88419.8
 musca_top_eco,bench_lanes,6
