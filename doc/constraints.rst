@@ -330,3 +330,17 @@ copy at the macros' pins, 56 um below them. Every enable's hold is above
 +130 ps at FF. The enable leads ``ce_in`` by 78 to 90 ps for the four gates
 on ``clknet_leaf_5_clk`` and by 53 to 55 ps for the other four, which sit
 closer to their macros' clock (``make sram-timing``).
+
+The compact top of release 1.5
+------------------------------
+
+Release 1.5 uses the same constraints as release 1.4, with the low-power
+grade's period. Its placement stage alone adds an ideal latency of -40 ps on
+the eight SRAM gates' clock pins and holds the macros' clock pins at zero,
+because an ideal latency set on a pin also reaches the clock network beyond
+it. That stands in for the gate's lead of about one leaf buffer, which
+placement cannot see with ideal clocks. It is not part of the SDC, the
+hand-off constraints or sign-off. On the routed top each enable keeps at
+least +181.4 ps of setup at SS (the curve store's) and +121.0 ps of hold at
+FF in both modes, and the gates lead their macros by 34 to 49 ps at SS
+(``make sram-timing-compact``).

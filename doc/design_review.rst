@@ -11,7 +11,8 @@ review of release 1.0 added findings H1 to H3, and the review of the plan
 for release 1.2, the 1,228.8 MHz grade, added findings P1 to P4, and the
 review of the plan for release 1.3, the power recovery, added findings L1 to
 L4, and the review of the plan for release 1.4, the SRAM clock gates, added
-findings Q1 to Q5. Each row gives the
+findings Q1 to Q5, and the review of the plan for release 1.5, the top in an
+outline fitted to its tile, added findings D1 to D5. Each row gives the
 failing case, its severity, the fix now in the specification (or why there is
 none), and the test or run that covers it. Runs are the testbench's runs by
 their plusargs (``test=NAME``); "flat timing" is the project's timing of the
@@ -468,6 +469,63 @@ whole hierarchy.
        1.4).
      - the four-state reset simulation of the twice-patched RTL (``make
        reset-xcheck-lp-eco``); the specification's text
+   * - D1
+     - The result and curve stores hang from the core's top edge, so in the
+       shorter core the curve store's bottom edge drops to 76.992 um, while
+       release 1.3's estimate pins on the west edge run up to 79.788 um and
+       would face its obstruction and halo.
+     - serious
+     - The whole west group moves down 102 M4 tracks (4.896 um), keeping
+       order and spacing; the integration notes say what moved.
+     - ``make check-compact-pins`` (west pins after the shift); sign-off's
+       drc and routing checks of ``musca_top_compact``
+   * - D2
+     - The project's pin comparison holds the outline and every absolute
+       shape, supply straps included, so it cannot pass on a new outline,
+       and its planted fault would become unreachable.
+     - serious
+     - The comparison is restated for the derivative
+       (``flow/checks/lef_pins_derived.py``): names, edges and order equal,
+       west pins after the shift, north pins in layer and x on the new edge,
+       ``clk`` and ``scan_en`` above the middle of the array, supply straps
+       by the grid's rule (119 of each net), the outline equal to the
+       layout's die. The pin script takes the three moves.
+     - ``make check-compact-pins``, with the fault ``top_pin_moved`` (it
+       fails); also seen to fail on a west pin moved one track
+   * - D3
+     - Under the low-power grade the settings hold release 1.1's core, so the
+       derivative would come out in release 1.1's outline, over its die area
+       goal, and the die fault's edit would not match its DEF.
+     - serious
+     - The derivative's settings (``flow/musca_top_compact/settings.tcl``)
+       keep release 1.3's without the held core and are named by its flow
+       and by the utilization check; every planted fault is written on the
+       derivative's own files.
+     - sign-off's goal on the die area; ``make check-utilization`` with
+       ``TOP_SETTINGS``, and the faults ``die_too_wide`` and
+       ``channel_too_wide`` on the derivative's DEF
+   * - D4
+     - Placement times with ideal clocks and sees neither an SRAM gate's lead
+       over its macro nor its move to its tree place, which cut the curve
+       store's enable to +13.4 ps in release 1.4.
+     - serious
+     - The placement stage gives the eight gates' clock pins a latency of
+       -40 ps (the macros keep zero), and each gate's enable slack is listed
+       after placement, the tree, routing and the final stage.
+     - the enable listings of each stage (``reports/*_enables.rpt``) and the
+       SRAM timing listing of the routed top in both modes
+       (``runs/musca_top_compact.rst``)
+   * - D5
+     - Under the low-power grade the own checks' make rules default to
+       release 1.3's folders, so a check pointed only at the derivative's
+       build folder would pass on release 1.3's top.
+     - serious
+     - ``make compact-checks`` sets the top folder, sign-off folder, checks
+       folder, views, settings, grid flow and design file, and the SRAM
+       timing listing its database and parasitics; each check first prints
+       what it reads and the die of the layout it judges.
+     - the lines that each check printed, quoted in
+       ``runs/musca_top_compact.rst``
 
 The third reading also checked the Gram schedule term by term (every term
 once, in link order, with the model's signs), the reuse of the tone register

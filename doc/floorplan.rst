@@ -267,3 +267,62 @@ insertion from ``clk`` to any tile clock pin      245 ps     199.2
 insertion from ``clk`` to any flop in a tile      595 ps     376.9
 spread over tile flops and the top's registers    100 ps     66.2
 ================================================  =========  ===============
+
+The compact outline of release 1.5
+----------------------------------
+
+Releases 1.3 and 1.4 put the low-power tile (59.562 x 88.29 um) into release
+1.1's outline, so that the chip floorplan saw no change. The array then packs
+from the control column and leaves a strip 13.392 um wide free at the east
+end and 4.86 um free in the north band. Release 1.5 (``musca_top_compact``)
+derives its outline from the low-power tile by the rules of the table above,
+for a smaller slot:
+
+===========================  =================  ==========================================
+item                         size (um)          derivation
+===========================  =================  ==========================================
+tile                         59.562 x 88.29     the low-power tile's LEF view
+tile pitch                   67.584             59.562 + 8, rounded up to the track grid
+tile array                   532.650 x 184.58   7 x 67.584 + 59.562, 2 x 88.29 + 8
+control column               96.88              as before
+turn strip                   12.0               as before
+north band                   20.52              as before
+core                         641.574 x 205.20   11,881 sites and 760 rows
+die                          643.734 x 207.36   core plus 1.08 on each side
+===========================  =================  ==========================================
+
+The die is 133,485 um2 at 3.10:1, 5,971 um2 (4.3%) less than release 1.4's
+657.126 x 212.22 um. The SRAM stacks, the tiles and the channels keep release
+1.3's places, since the column and the array pack from the south-west corner.
+The result and curve stores hang from the core's top edge, so they drop
+with it after the snap of their pins to the M4 tracks: the result store by
+4.848 um and the curve store by 4.896 um (102 M4 tracks), to a bottom edge at
+76.992 um.
+
+The pins are release 1.3's, which are release 1.1's, with three moves. The
+estimate stream on the west edge lies under the curve store and moves down
+with it by the same 102 tracks. The north pins keep their layer and x on the
+new north edge. ``clk`` and ``scan_en`` go above the middle of the shorter
+array by the rule of the pin script (``clk`` from 371.004 to 364.332 um,
+``scan_en`` 20 tracks east of it), so that the tiles' H-tree stays balanced.
+The supply straps on M7 keep their pitch and first stripe and stop at the new
+core's east edge, 119 of each net in place of 122. ``make check-compact-pins``
+holds each of these rules against the built abstract.
+
+The column's logic is release 1.3's in a core 4.86 um shorter. At the
+released target density of 0.75 the placer filled the channel between the
+second and third estimate stacks, which carries the write data to both banks,
+the read data to the Gram unit and the pins of four SRAMs, and global routing
+ran one to five M3 tracks over there (release 1.3 routed clean at 114% of what
+detailed routing can fill on the same spot). The derivative places at a
+target density of 0.70 and holds back 10% of M3, as of M5 to M7, in place of
+15%. Neither alone cleared the channel (``runs/musca_top_compact.rst``).
+
+Each SRAM's clock gate is part of the netlist from synthesis, and the tree
+stage gives it the role that the SRAM's BUFx12f has in releases 1.0 to 1.3:
+its clock pin comes off the net before the builder runs, it is sized to
+ICGx8DC, placed beside the leaf buffer nearest the macro, driven from that
+leaf's input net and moved up the tree by the same rule, and it drives the
+macro's pin with no cell between. Placement times with ideal clocks, so each
+gate's clock pin is given a latency of -40 ps there, about one leaf buffer,
+and the macros keep theirs at zero.

@@ -72,7 +72,7 @@ place for the engine. For the chip:
 * Scan chains, their order and lengths follow the grade's own placement; the
   test patterns must be generated for the grade's netlist.
 
-Figures of the grade's release build are in the README, section Release 1.2,
+Figures of the grade's release build are in *Release notes*, section Release 1.2,
 and in ``runs/release_1.2.rst``.
 
 Release 1.3: the low-power build
@@ -108,7 +108,7 @@ power (``musca_top_lp``, ``GRADE=lp``). For the chip:
   test patterns must be generated for its netlist.
 
 Figures are from the low-power build of commit 6ae0ef4 (``runs/musca_lp.rst``)
-and the release build in the README, section Release 1.3.
+and the release build in *Release notes*, section Release 1.3.
 
 Release 1.4: SRAM clock gates
 -----------------------------
@@ -188,6 +188,43 @@ power-down sequence, for example). Its read data may hold or change between
 accesses, since every reader loads read data in the cycle after its read,
 and the one load in reset (the Gram unit's) is never used (*Musca-CQI
 specification*, section Release 1.4: SRAM clock gates).
+
+Release 1.5: the compact top
+----------------------------
+
+Release 1.5 is release 1.4's design built again from its RTL in a smaller
+outline (``musca_top_compact``), for a smaller slot. For the chip:
+
+* The die is 643.734 x 207.36 um (133,485 um2, 3.10:1) in place of 657.126 x
+  212.22 um. The tiles, the SRAM stacks and the channels keep their places
+  from the south-west corner, and the result and curve stores drop 4.848 and
+  4.896 um with the core's top edge.
+* Every port, its layer and the pin order are release 1.3's. Three groups
+  move: the estimate stream on the west edge (``est_*``) moves down 4.896 um
+  (102 M4 tracks); every north pin keeps its layer and x on the new north
+  edge, y = 207.36 um; ``clk`` moves from x = 371.004 to 364.332 um and
+  ``scan_en`` from 371.964 to 365.292 um, above the middle of the array.
+  ``make check-compact-pins`` holds each move.
+* The supply pins are the M7 straps of the same pitch and first stripe, 119
+  of each net in place of 122, across the shorter core.
+* Everything inside is new: placement, clock tree, routing, netlists, GDS,
+  parasitics, Liberty views and the constraints of each mode, in
+  ``build/lp/handoff_compact`` (``make handoff-compact``). The tile's
+  hand-off is release 1.3's.
+* ``clk`` stays at 904.2 ps with the same uncertainty, derates and port
+  budgets. Power on the TT workload is 178.0 mW against a goal of at most
+  180.0 mW (release 1.4: 177.7 mW), an estimate as in release 1.4. The top's
+  static drop is 0.76% of its 1.5% share.
+* The SRAM gates, their enables, resets and scan behaviour are release
+  1.4's. Each gate stands where the tree put the SRAM's buffer, and every
+  macro is clocked within 4.4 to 23.6 ps before the registers' mean at SS.
+* Clock insertion at SS, flat: 191.3 ps to a tile clock pin, 397.8 ps to a
+  tile flop, skew across the hierarchy 51.6 ps; port register skew 13.5 ps.
+* The scan chains keep their count and ports, and follow the new placement,
+  so the test patterns must be generated for its netlist.
+
+Figures are from the development build (run record *Release 1.5: the compact
+top*) and the release build in *Release notes*, section Release 1.5.
 
 The rest of these notes describe release 1.1.
 

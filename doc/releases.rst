@@ -3,8 +3,9 @@ Release notes
 
 Musca-CQI is built as sixteen hardened tiles under a control top on ASAP7.
 Release 1.0 froze it at six pair-metric lanes a tile and 1,105.92 MHz, and
-every later release keeps release 1.0's top outline (657.126 x 212.22 um) and
-signal pins, so that each fits the same slot of the chip floorplan. The
+releases 1.1 to 1.4 keep release 1.0's top outline (657.126 x 212.22 um) and
+signal pins, so that each fits the same slot of the chip floorplan. Release
+1.5 fits the outline to the low-power tile for a smaller slot. The
 repository keeps no tags, so a release is named by its commit. Each release
 build started from a fresh clone with an empty ``build/``, at 8 threads a
 run, and its run record in ``runs/`` gives every command with its time and

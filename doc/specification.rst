@@ -854,3 +854,36 @@ Power
   corner and tiles.
   The specification's 3 mW a macro for power and IR drop stays. A gate held
   open changes no output at the ports, only this power.
+
+Release 1.5: the compact top
+----------------------------
+
+Release 1.5 (configuration ``musca_top_compact``) is release 1.4's design in
+a smaller outline, for a smaller slot of the chip floorplan. Releases 1.3 and
+1.4 keep release 1.1's outline around the low-power tile, which leaves 13.4 um
+free at the east end and 4.86 um in the north band. Release 1.5 derives its
+outline from the low-power tile by the floorplan's own rules, 643.734 x
+207.36 um (*Floorplan of musca_top*, section The compact outline of release
+1.5), and builds the top again from release 1.4's RTL, so that the SRAM clock
+gates are in the netlist from synthesis and the clock tree is built with
+them.
+
+What it keeps: the RTL (release 1.4's twice-patched copy and its synthesis),
+so the function, every cycle count, the ports and their order, the register
+port, the SRAM clock gates and their reset and scan behaviour; the clock and
+its constraints (904.2 ps, the low-power grade's); the tile, which is release
+1.3's with its views; the places of the SRAMs and tiles and the channel
+width.
+
+What it changes: the outline and the pins that move with it (the estimate
+stream on the west edge 4.896 um down, the north pins onto the new north
+edge, ``clk`` and ``scan_en`` above the middle of the array), and everything
+inside the top, which is placed, clocked and routed anew. Each SRAM gate
+stands where the tree puts the SRAM's BUFx12f in releases 1.0 to 1.3 and
+drives the macro's clock pin directly. The scan chains follow the new
+placement, with the same count and ports.
+
+Power on the TT workload is 178.0 mW against a goal of at most 180.0 mW
+(release 1.4: 177.7 mW), measured as in release 1.4 and an estimate for the
+same reason. The top's own cells draw 0.27 mW more, in the deeper register
+tree and the column's repair buffers of the new layout.

@@ -486,3 +486,36 @@ records beside this table give the paths, causes and fixes.
      - ``release_1.4.rst``, ``musca_top_lp_eco_signoff.txt``,
        ``musca_top_lp_eco_release.txt``, ``flat_timing_lp_eco.txt``,
        ``handoff_lp_manifest.rst``, ``handoff_lp_eco_manifest.rst``
+   * - compact top, release 1.3's settings in the derived outline
+     - cfcf6bd (settings before the trials)
+     - global route, stopped: 3 gcell edges a track over on M3 in the
+       channel between the second and third estimate stacks
+     - +20.2 ps (tree, estimate)
+     - 0
+     - +15.0 ps (tree)
+     - 3 edges
+     - not routed
+     - 16,702 synthesized; 643.734 x 207.36 um
+     - ``musca_top_compact.rst``
+   * - compact top, seven trials of density, M3 held back and the placer's
+       routability aim
+     - cfcf6bd
+     - global route; two trials without overflow routed clean
+     - +23.8 to +27.3 ps (tree)
+     - 0
+     - +15.0 ps (tree)
+     - 0 to 5 edges
+     - 0 (the two routed)
+     - 643.734 x 207.36 um
+     - ``musca_top_compact.rst``
+   * - compact top: target density 0.70, M3 held back 10%
+     - cfcf6bd, whole sign-off with ``--record`` at 58b6971
+     - whole sign-off: SIGNOFF OPEN (mutants 25 of 30); own checks pass
+     - +39.3 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 133,485 um2; 178.01 mW
+     - ``musca_top_compact.rst``, ``musca_top_compact_signoff.txt``,
+       ``flat_timing_compact.txt``
