@@ -210,7 +210,7 @@ reset-gates:
 # synthesis's hints for its clock gates; for release 1.4's SRAM clock gates
 # the synthesis of the twice-patched RTL, its function checks and the early
 # checks of its netlist; for release 1.5's compact top its flow through placement, the
-# floorplan and scan targets on it, and its lock and early checks on the placed layout.
+# floorplan and scan targets on it, its lock and design checks, and its early checks on the placed layout.
 CI_CORES ?= 12
 ci:
 	$(MAKE) eco-source
@@ -236,8 +236,8 @@ ci:
 	signoff run signoff/$(LP_ECO).toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(LP_ECO)
 	signoff run signoff/$(LP_ECO).toml --early $(LP_ECO_SYNTH)/$(TOP).v --out $(BUILD)/signoff/ci_$(LP_ECO).early
 	$(MAKE) compact-place TOP_TILE_LEF=views/$(TILE)_lp/$(TILE).lef TOP_TILE_LIB=views/$(TILE)_lp/$(TILE)_ss.lib
-	$(MAKE) GRADE=lp check-compact-placed
-	signoff run signoff/$(COMPACT).toml --only lock -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(COMPACT)
+	$(MAKE) GRADE=lp check-compact-placed CHECK_TILE_LEF=views/$(TILE)_lp/$(TILE).lef
+	signoff run signoff/$(COMPACT).toml --only lock,design -j $(CI_CORES) --out $(BUILD)/signoff/ci_$(COMPACT)
 	signoff run signoff/$(COMPACT).toml --early $(COMPACT_DIR)/3_place.def --out $(BUILD)/signoff/ci_$(COMPACT).early
 
 # Every level rebuilt from the sources and signed off, tile first, then the

@@ -121,7 +121,7 @@ endif
 .PHONY: check-compact-placed
 check-compact-placed:
 	$(call check_input,placed compact top,$(COMPACT_DIR)/3_place.def $(COMPACT_FLOW_DIR)/settings.tcl,$(COMPACT_DIR)/3_place.def)
-	CHECK_DEF=$(COMPACT_DIR)/3_place.def CHECK_SETTINGS=$(COMPACT_FLOW_DIR)/settings.tcl TILE_LEF=$(or $(CHECK_TILE_LEF),views/$(TILE)_lp/$(TILE).lef) \
+	CHECK_DEF=$(COMPACT_DIR)/3_place.def CHECK_SETTINGS=$(COMPACT_FLOW_DIR)/settings.tcl TILE_LEF=$(CHECK_TILE_LEF) \
 		$(PNR) flow/checks/check_top.tcl
 
 # The top's abstract against release 1.3's, whose signal pins are release 1.1's (views/musca_top): every
