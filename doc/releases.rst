@@ -11,6 +11,125 @@ build started from a fresh clone with an empty ``build/``, at 8 threads a
 run, and its run record in ``runs/`` gives every command with its time and
 verdict. The newest release comes first.
 
+Release 1.5: the compact top
+----------------------------
+
+Release 1.5 builds release 1.4's design again from its RTL in an outline
+derived from release 1.3's low-power tile, for a smaller slot of the chip
+floorplan. Its configuration is ``signoff/musca_top_compact.toml``, with the
+locked limits of its own name (die area at most 133,600 um2, power at most
+180.0 mW), design files at 904.2 ps and a build folder of its own
+(``build/lp/musca_top_compact``). The RTL is release 1.4's twice-patched copy
+with its synthesis, and the tile, its views and its hand-off are release
+1.3's. The development build is recorded in ``runs/musca_top_compact.rst`` and
+the release build in ``runs/release_1.5.rst``.
+
+What changed, and why:
+
+* The outline follows from the tile by the floorplan's rules, 643.734 x
+  207.36 um (133,485 um2, 3.10:1) against release 1.4's 657.126 x 212.22 um
+  (139,455 um2), so the 13.4 um strip at the east end and the 4.86 um in the
+  north band that releases 1.3 and 1.4 left free are gone (*Floorplan of
+  musca_top*, section The compact outline of release 1.5). The derivative's
+  settings (``flow/musca_top_compact/settings.tcl``) are release 1.3's
+  without the held core.
+* Release 1.3's pins move with the outline in three groups: the estimate
+  stream 4.896 um down with the curve store, the north pins onto the new
+  north edge, ``clk`` and ``scan_en`` above the middle of the array. The
+  project's pin comparison is restated for the derivative (``make
+  check-compact-pins``).
+* The SRAM gates are in the netlist from synthesis. The tree stage gives
+  each the role of the SRAM's BUFx12f in releases 1.0 to 1.3, and placement
+  times its enable 40 ps early. Every macro ends within 4.4 to 23.6 ps before
+  the registers' mean at SS, and the curve store's enable keeps +181.4 ps of
+  setup where release 1.4 kept +13.4 ps.
+* In the shorter core the channel between the second and third estimate
+  stacks came one to three M3 tracks over at global routing, so the derivative
+  places at a target density of 0.70 and holds back 10% of M3 (trials in the
+  run record).
+
+===================================  ===================  ===============  ===============
+figure                               limit                release 1.4      release 1.5
+===================================  ===================  ===============  ===============
+die area                             133,600 um2 (1.5)    139,455.3 um2    133,484.7 um2
+setup, SS                            slack 0              +13.4 ps         +39.3 ps
+hold, FF                             slack 0              +6.8 ps          +12.0 ps
+port register skew                   45.2 ps              18.1 ps          13.5 ps
+static IR drop                       1.5%                 0.925%           0.756%
+power, TT workload                   180.0 mW (1.5)       177.743 mW       178.008 mW
+top's own cells                                           8.088 mW         8.354 mW
+SRAMs by Liberty                                          1.709 mW         1.707 mW
+insertion to a tile flop, flat SS    595 ps               401.1 ps         397.8 ps
+skew across the hierarchy, flat SS   100 ps               71.6 ps          51.6 ps
+link hop, turnaround, flat SS        slack 0              +326.2, +126.2   +331.7, +99.7
+views against flat                   20 ps                11.3 ps          11.3 ps
+idle power of the engine             15% of full load     1.35%            1.43%
+SLVT share of the top's cells        32%                  3.7%             4.2%
+===================================  ===================  ===============  ===============
+
+Power by group (release 1.4 against 1.5, mW): tiles 143.947 both, SRAMs at
+3 mW 24.000 both, internal 5.424 and 5.509, switching 3.319 and 3.495,
+leakage 1.053 and 1.057, clock group 1.673 and 1.850. These are estimates by
+the kit's SRAM model, as in release 1.4. The table's figures are the
+development build's, which the release build repeated (below).
+
+.. image:: images/musca_top_compact.png
+   :alt: routed musca_top of release 1.5
+
+The routed top of release 1.5 (``make doc-pictures-compact``), byte for byte
+the picture of the release 1.5 build of commit a0ae4b6. The array fills the
+outline to the turn strip at the east end.
+
+Verdicts of the release 1.5 build (a fresh clone of commit f3b85dc,
+fast-forwarded to a0ae4b6 before any step of releases 1.4 and 1.5;
+``runs/release_1.5.rst``):
+
+* ``make signoff-compact``: exit 0 in 23 min. ``musca_top_compact`` SIGNOFF
+  OPEN, 30 checks passed, open only on its mutant tally. Every own check
+  passed (``make compact-checks``), each naming the database it read and its
+  die, 643.734 x 207.360 um. The routed DEF and picture are byte for byte the
+  development build's.
+* ``signoff run --release``: SIGNOFF FAIL on its mutant tally alone, 31
+  checks passed, its thirteen release faults caught, each on the
+  derivative's own files.
+* ``make signoff``, ``make signoff-g1229``, ``make signoff-lp`` and ``make
+  signoff-lp-eco``: exit 0 with their earlier verdicts. The hand-offs of
+  releases 1.1 to 1.4 equal the four committed manifests file by file (24,
+  24, 24 and 12 files).
+* CI (``.ci/run``) on a clean clone of f1724f1 with an empty HOME: exit 0 in
+  19.1 minutes, beside the release build. For release 1.5 it places the
+  compact top from the committed tile views and runs the floorplan and scan
+  targets, sign-off's lock and design checks and its early checks on the
+  placed layout.
+
+What stays open:
+
+* ``musca_top_compact:mutants:all``: 25 of 30 against 26, the same five
+  survivors as the other tops, none in the SRAM gates, a "tool:" row in
+  ``signoff/pending`` with this run's logs (survivor 10 undecided under the
+  command's fixed limits). So the compact top is not signed off.
+* The turnaround keeps +99.7 ps of setup in flat timing (release 1.4:
+  +126.2 ps), because the register tree arrives later against the tiles'
+  flops in the shorter core.
+* M3 holds back 10% of its capacity in place of 15%, to route the channel
+  between the second and third estimate stacks, whose tightest spot reads
+  117% of what detailed routing can fill (release 1.3: 114%). Detailed
+  routing ended with no violation.
+* The power figures rest on the kit's SRAM model and are estimates.
+
+``make signoff-compact`` builds release 1.3's tile (``make tile GRADE=lp``),
+release 1.4's twice-patched copy and its synthesis, the compact top with its
+extraction, GDS, picture and views (``make compact``), runs the
+configuration's whole sign-off, the own checks (``make compact-checks``:
+flat timing, views, link tracks, SLVT, utilization, idle power, tile current,
+the pin comparison, the grid's drop at placement, the SRAM clock check, scan
+shift, the four-state reset simulation, link latency and the SRAM timing
+listing) and the power tables (``build/lp/power_compact``). ``make
+handoff-compact`` then writes ``build/lp/handoff_compact/musca_top_compact``
+with release 1.3's list of top files and a manifest of date-free digests
+(``runs/handoff_compact_manifest.rst``). The tile's hand-off is release 1.3's
+(``make handoff-lp``).
+
 Release 1.4: SRAM clock gates
 -----------------------------
 

@@ -519,3 +519,20 @@ records beside this table give the paths, causes and fixes.
      - 133,485 um2; 178.01 mW
      - ``musca_top_compact.rst``, ``musca_top_compact_signoff.txt``,
        ``flat_timing_compact.txt``
+   * - release 1.5: fresh checkout, ``make signoff``, ``make
+       signoff-g1229``, ``make signoff-lp``, ``make signoff-lp-eco``, ``make
+       signoff-compact``, the five hand-offs, release run of the compact top;
+       hand-offs of releases 1.1 to 1.4 compared with their committed
+       manifests
+     - f3b85dc, fast-forwarded to a0ae4b6 before any release 1.4 or 1.5 step
+     - compact top SIGNOFF OPEN (mutants), own checks pass; release run
+       SIGNOFF FAIL (mutants; faults 13 of 13); releases 1.0 to 1.4 as
+       before, their hand-offs equal to the manifests
+     - +39.3 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - 0 (deck: none beyond stock)
+     - 16,702 synthesized; 133,485 um2; 178.01 mW
+     - ``release_1.5.rst``, ``musca_top_compact_release.txt``,
+       ``handoff_compact_manifest.rst``
