@@ -384,13 +384,20 @@ asynchronous reset. Each is timed as an input of its own clock (see the port
 budgets below), so the chip must drive it from logic on that clock, and the
 clock must run while it is asserted. ``rst_n`` is registered at the port and
 reaches the tiles through three more stages, and each tile registers it once
-more, which sets the six cycles.
+more, which sets the six cycles. ``clk_cfg`` may stop while ``cfg_req`` and
+``cfg_ack`` are both low and ``rst_cfg_n`` is high; the ``clk`` domain does
+not need it.
 
-The two resets are independent, and no order between them is required.
-Either may be asserted or released first, or alone. ``rst_cfg_n`` never
-reaches the ``clk`` domain, and under ``rst_n`` the register port keeps its
-handshake, so a register access is neither lost nor acknowledged twice.
-*Musca-CQI interface*, section Resets, gives what each reset alone does. In scan shift both resets must be held high.
+At power-up both resets must be asserted together, with both clocks running,
+and ``rst_n`` released at least three ``clk`` cycles after ``rst_cfg_n``,
+because only ``rst_cfg_n`` clears the power-up state of the register port's
+``clk`` side. After power-up the two resets are independent, and no order
+between them is required. Either may be asserted or released first, or
+alone. ``rst_cfg_n`` never reaches the ``clk`` domain, and under ``rst_n``
+the register port keeps its handshake, so a register access is neither lost
+nor acknowledged twice. *Musca-CQI interface*, section Resets, gives what
+each reset alone does and why the power-up order matters. In scan shift both
+resets must be held high.
 
 Port timing
 -----------

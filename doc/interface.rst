@@ -45,12 +45,14 @@ Estimate stream
 A beat transfers on a rising ``clk`` edge where ``est_valid`` and
 ``est_ready`` are both high. The source must hold ``est_data`` and
 ``est_last`` while ``est_valid`` is high and ``est_ready`` low, and may raise
-``est_valid`` without waiting for ``est_ready``. ``est_ready`` does not depend
-on ``est_valid``.
+``est_valid`` without waiting for ``est_ready``. ``est_valid`` may fall
+before its beat is taken, and that beat is then not taken. ``est_ready`` does
+not depend on ``est_valid``.
 
 A report is 1,024 beats, beat ``4t + b`` holding receive antenna ``b`` of tone
-``t``, and only beat 1,023 carries ``est_last``. The ingress counts beats from
-0 after reset and after each ``est_last``:
+``t``, and only beat 1,023 carries ``est_last``. After reset the ingress
+fills bank 0 first. It counts beats from 0 after reset and after each
+``est_last``:
 
 * ``est_last`` on beat 1,023: the bank is marked full and the next beat is
   beat 0 of the other bank.
@@ -71,7 +73,8 @@ Report stream
 
 A word transfers on a rising ``clk`` edge where ``rpt_valid`` and
 ``rpt_ready`` are high. ``rpt_valid`` never falls before its word is taken,
-except under ``rst_n``. A report is five words, ``rpt_last`` on the fifth:
+and ``rpt_data`` and ``rpt_last`` hold with it, except under ``rst_n``. A
+report is five words, ``rpt_last`` on the fifth:
 
 ====  ==========  ==========================================================
 word  bits        content
@@ -83,7 +86,8 @@ word  bits        content
 0     [12]        no hypothesis enabled; all other fields but the sequence
                   number and digest are then 0
 0     [23:13]     0
-0     [31:24]     sequence number: reports completed since reset, mod 256
+0     [31:24]     sequence number: reports completed since reset, mod 256,
+                  so 0 in the first report after reset
 1     [4s+3:4s]   CQI of subband s, s = 0 to 7
 2     [4s+3:4s]   CQI of subband 8 + s
 3     [15:0]      rate of the winner, ``rank * W[m*]``
@@ -103,10 +107,11 @@ Register port
 The port is a four-phase handshake in ``clk_cfg``. The master raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, and holds all four
 until ``cfg_ack`` rises. It then lowers ``cfg_req``, and may start the next
-access once ``cfg_ack`` has fallen. ``cfg_rdata`` is valid while ``cfg_ack`` is
-high. The top registers the request in ``clk_cfg``, passes it to ``clk``
-through a two-stage synchronizer, samples address and data there, performs the
-access, and returns the acknowledge through a second synchronizer. An access
+access once ``cfg_ack`` has fallen. For a read, ``cfg_rdata`` is valid while
+``cfg_ack`` is high. For a write, ``cfg_rdata`` holds no defined value. The
+top registers the request in ``clk_cfg``, passes it to ``clk`` through a
+two-stage synchronizer, samples address and data there, performs the access,
+and returns the acknowledge through a second synchronizer. An access
 takes about ten ``clk_cfg`` cycles, more for a waiting curve write.
 
 ====  ===========  ====  ===========  =======================================================
@@ -115,8 +120,13 @@ addr  name         kind  reset        content
 0x0   ID           RO    0x4D43511n   [31:8] identifier 0x4D4351, [7:4] revision 1,
                                       [3:0] LANES
 0x1   STATUS       RO    0            [7:0] dropped reports, [15:8] reports sent mod 256,
-                                      [16] bank 0 full, [17] bank 1 full, [18] report in
-                                      progress
+                                      [16] bank 0 full, [17] bank 1 full, [18] tones
+                                      being issued: 1 from the start of a report's first
+                                      pass (a full bank meets an empty formatter) until
+                                      the last tone of the last waiting report leaves the
+                                      channel Gram unit, so 1 across reports that run
+                                      back to back, and 0 while a finished report's
+                                      selection and words are still to come
 0x2   NOISE_QPSK   RW    0x0100       [15:0] noise scale N[0]
 0x3   NOISE_16QAM  RW    0x0100       [15:0] noise scale N[1]
 0x4   NOISE_64QAM  RW    0x0100       [15:0] noise scale N[2]
@@ -153,8 +163,9 @@ the curve store waits until the reads end, and is then performed and
 acknowledged. The selector reads the curve store in 17 consecutive cycles,
 once the report's last pass has been read and the formatter is empty. When
 the report stream is held, the formatter empties at the edge that takes the
-previous report's last word, and the read phase occupies the 17 cycles that
-follow that edge. A write can therefore wait at most 17 ``clk`` cycles.
+previous report's last word, and the read phase occupies the 17 cycles from
+the first to the 18th ``clk`` edge after that edge. A write can therefore
+wait at most 17 ``clk`` cycles.
 
 The ``clk`` side performs an access in one ``clk`` cycle, between the request
 and the acknowledge. A read returns the register as it stood in that cycle,
@@ -233,9 +244,10 @@ the report words.
      - Report N keeps its back-off. When report N+1 had started before the
        reads (its bank full and the formatter empty at the end of N's last
        pass), the write applies from N+2. With the report stream held, N+1's
-       first pass word goes out during the reads, and the write applies from N+1 if it comes before
-       that word, else from N+2. When N+1 starts after the reads, the write
-       applies from N+1.
+       first pass word goes out during the reads, at the 16th ``clk`` edge
+       after the edge that takes report N-1's last word. The write applies
+       from N+1 if it is performed before that edge, else from N+2. When
+       N+1 starts after the reads, the write applies from N+1.
      - ECO bench ``test=backoff_phase`` (a write during report 1's curve
        reads that report 1 must not use and report 2 must)
    * - ``CQI_BACKOFF`` read while a write to it is on the way
@@ -260,9 +272,13 @@ the report words.
      - every run
    * - register request while ``rst_n`` is low
      - Not performed until ``rst_n`` is high, then performed once. A read
-       returns the reset value.
+       returns the reset value. When the resets overlap, a request that
+       ``rst_cfg_n`` cuts while ``rst_n`` is low is never acknowledged, and
+       may or may not be performed: it is performed only if ``rst_n`` rises
+       before the cut reaches the ``clk`` side.
      - ``test=rst_clk`` (a read raised 10 cycles into a 200-cycle reset is
-       acknowledged only after the reset ends)
+       acknowledged only after the reset ends); no run overlaps the two
+       resets
    * - register request while ``rst_cfg_n`` is low
      - No acknowledge, and ``cfg_ack`` and ``cfg_rdata`` stay 0. A request
        dropped before the reset ends has no effect. One still held when
@@ -281,8 +297,18 @@ both are low from the first edge at which ``rst_n`` is sampled low. A transfer
 can therefore complete at that first edge, while the logic behind the port is
 not yet in reset (the reset then discards it), and at no later edge until
 ``rst_n`` has been sampled high. ``cfg_ack`` and ``cfg_rdata`` are 0 from the
-first ``clk_cfg`` edge at which ``rst_cfg_n`` is low. ``rst_n`` must be low for at least six ``clk`` cycles
-and ``rst_cfg_n`` for at least two ``clk_cfg`` cycles.
+first ``clk_cfg`` edge at which ``rst_cfg_n`` is low. ``rst_n`` must be low
+for at least six ``clk`` cycles and ``rst_cfg_n`` for at least two
+``clk_cfg`` cycles.
+
+At power-up both resets must be asserted together, with both clocks running,
+and ``rst_n`` released at least three ``clk`` cycles after ``rst_cfg_n``. The
+``clk`` side of the register port keeps its handshake through ``rst_n`` (see
+``rst_n`` alone), so only ``rst_cfg_n`` clears what it holds at power-up. If
+``rst_n`` is released earlier, or applied alone with ``clk_cfg`` stopped, an
+access left in that state can be performed after reset with no request and
+no acknowledge, and write a register. After power-up the resets are
+independent: either may be asserted or released first, or alone.
 
 ``rst_n`` alone
   The whole ``clk`` domain returns to its reset state: both estimate banks are
@@ -312,10 +338,13 @@ and ``rst_cfg_n`` for at least two ``clk_cfg`` cycles.
   ``cfg_rdata``. The master is expected to be reset with it. An access that
   the ``clk`` side had already performed has taken effect. One that it had
   sampled but not finished (a curve write waiting for the selector) is
-  finished without an acknowledge. A new request after the reset is a new
-  access and gets only its own acknowledge, and never one left from before.
-  A read cut by the reset is never acknowledged, and the next read returns
-  its own register.
+  finished without an acknowledge. While ``rst_n`` is high, the ``clk`` side
+  samples a request within four ``clk`` cycles of the ``clk_cfg`` edge that
+  registered it, which is less than one ``clk_cfg`` cycle. Every request
+  registered before the reset acts is therefore performed, without an
+  acknowledge. A new request after the reset is a new access and gets only
+  its own acknowledge, and never one left from before. A read cut by the
+  reset is never acknowledged, and the next read returns its own register.
 
   The ``clk`` domain does not see ``rst_cfg_n``. The engine goes on,
   ``est_ready`` and ``rpt_valid`` keep their values, and a beat or report

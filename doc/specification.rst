@@ -150,7 +150,7 @@ Pair terms
   and 64 for 64QAM (``m = 2``), numbered ``k`` from 0 within a modulation and
   ``t`` from 0 to 111 across the tone (QPSK 0 to 15, 16QAM 16 to 47, 64QAM 48
   to 111). A term stands for a symbol difference ``(D1, D2)`` on the two
-  layers, in units of half the minimum distance. With ``A`` the list of
+  layers, in units of the minimum distance. With ``A`` the list of
   squared magnitudes of the difference alphabet::
 
       A = [1, 1, 2, 2, 4, 4, 5, 5, 5, 5, 8, 8, 9, 9, 10, 10]
@@ -214,9 +214,10 @@ Per-tone MI
 
       MI = clamp(0, 64*B, 64*B + T)
 
-  The same ``B`` serves both ranks. A modulation has as many terms as
-  ``2^B``, so with no signal (every weight 1) the MI of either rank is 0,
-  and with a clean channel it is ``B``.
+  The same ``B`` serves both ranks. A modulation has at least ``2^B`` terms
+  (16 for QPSK, 32 for 16QAM and 64 for 64QAM), so with no signal (every
+  weight 1) the MI of either rank is 0, and with a clean channel it is
+  ``B``.
 
 Subband sums and the result
   Subband ``s`` holds tones ``16s`` to ``16s + 15``. The tile adds the 16
@@ -424,9 +425,10 @@ was full and the formatter empty at the end of ``N``'s last pass), its first
 pass word went out before those reads, so the write applies from report
 ``N+2``. When the report stream is held, ``N``'s curve reads and ``N+1``'s
 first pass both wait for the formatter to empty, and ``N+1``'s first pass
-word goes out during the reads, so the write applies from ``N+1`` if it comes
-before that word and from ``N+2`` otherwise. When ``N+1`` starts after the
-reads, the write applies from ``N+1``.
+word goes out during the reads, at the 16th ``clk`` edge after the edge that
+takes report ``N-1``'s last word. The write applies from ``N+1`` if it is
+performed before that edge and from ``N+2`` otherwise. When ``N+1`` starts
+after the reads, the write applies from ``N+1``.
 
 Release 1.0 shadowed the noise scales, mask and thresholds in the same way,
 and had no back-off.
