@@ -230,7 +230,7 @@ the report words.
      - The register changes at once. The engine uses the new value from the
        next report that starts after the write, and the running report keeps
        its copy through its selection.
-     - ``test=config`` (``STATUS`` shows a report in progress after each
+     - ``test=config`` (``STATUS[18]`` shows tones being issued after each
        group of writes)
    * - ``CQI_BACKOFF`` written while a report is computed
      - The register changes at once. The back-off applies from the first
