@@ -187,6 +187,11 @@ reset-xcheck:
 link-latency:
 	BUILD=$(BUILD)/link_latency tests/link_latency/run.sh
 
+# report timing figures of release 1.5's RTL, with the patched testbench
+.PHONY: report-timing
+report-timing: eco-source lp-eco-source
+	BUILD=$(ROOT_BUILD)/report_timing tests/report_timing/run.sh $(LP_ECO_SRC)/rtl $(ECO_SRC)/tb
+
 # The shift runs read the routed netlists as they stand; make signoff builds them first.
 scan-shift-tile:
 	BUILD=$(BUILD)/scan_shift/$(TILE) tests/scan_shift/run.sh $(TILE_DIR)/6_final.v $(TILE) 2
