@@ -1,6 +1,7 @@
 """Report timing figures from the edge probe's logs (tests/report_timing/run.sh).
 
-Each argument is RUN@LOG. A run must end in BENCH PASS. From every run it
+Each argument is RUN@LOG. A run must end in BENCH PASS, with no ERROR or FATAL
+line (the simulator's form of $error, $fatal and a failed assertion). From every run it
 prints the cycles between first words of reports whose first passes follow
 each other (first pass words 19,456 edges apart), and the cycles from a
 report's last estimate beat to its first word where its first pass started
@@ -21,6 +22,10 @@ def events(path):
     lines = text.splitlines()
     if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in text:
         raise SystemExit(f"{path}: the run did not end in BENCH PASS")
+    # the bench's checkers report a wrong word by $error and still end in BENCH PASS
+    errors = [line for line in lines if re.match(r"(ERROR|FATAL)\b", line)]
+    if errors:
+        raise SystemExit(f"{path}: {len(errors)} error lines, the first: {errors[0]}")
     found = {}
     for line in lines:
         match = re.match(r"EDGE (\d+) (\w+)$", line)

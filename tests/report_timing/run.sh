@@ -14,11 +14,21 @@ build=${BUILD:-build/report_timing}
 mkdir -p "$build/models"
 {
   echo "$build/models/ICGx1_ASAP7_75t_R.v"
-  for ram in fakeram_256x128 fakeram_256x64; do echo "$FLOW_HOME/platforms/asap7/verilog/$ram.v"; done
+  for ram in fakeram_256x128 fakeram_256x64; do echo "$build/models/$ram.v"; done
   python3 -c 'import json; print("\n".join(json.load(open("designs/musca_top.json"))["files"]))' | sed "s|^rtl/|$rtl/|"
   for file in musca_est_source musca_port_checker musca_report_checker musca_tb; do echo "$tb/$file.sv"; done
   echo tests/report_timing/musca_report_timing_probe.sv
 } > "$build/files.f"
+
+# The kit's SRAM model ORs a write into the old word, which leaves the zero bits of every word
+# written after power-up unknown, so the copies write the word whole, as the macro does.
+for ram in fakeram_256x128 fakeram_256x64; do
+  model=$FLOW_HOME/platforms/asap7/verilog/$ram.v
+  [ -s "$model" ] || { echo "FAIL report timing: no model of $ram"; exit 1; }
+  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' "$model" > "$build/models/$ram.v"
+  grep -q "mem\[addr_in\] <= wd_in;" "$build/models/$ram.v" ||
+    { echo "FAIL report timing: the write of $model is not the one expected"; exit 1; }
+done
 
 # the kit's clock gate model has timing checks only, so a plain latch stands in
 cat > "$build/models/ICGx1_ASAP7_75t_R.v" <<'MODEL'
