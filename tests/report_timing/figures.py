@@ -5,7 +5,8 @@ line (the simulator's form of $error, $fatal and a failed assertion). From every
 prints the cycles between first words of reports whose first passes follow
 each other (first pass words 19,456 edges apart), and the cycles from a
 report's last estimate beat to its first word where its first pass started
-within 20 edges of that beat. From a run with the report stream held it prints,
+within 20 edges of that beat, and for every report the cycles from its first
+pass word to its first word. From a run with the report stream held it prints,
 for each edge E that takes a report's last word while the next report waits
 with its bank full, the first pass word's edge and the curve reads' edges
 counted from E. A run fails when it has none of these figures, or when its
@@ -57,6 +58,8 @@ def main(arguments):
             if passes[k] - passes[k - 1] == TONE_ISSUE:
                 print(f"  reports {k - 1} and {k}: first passes {TONE_ISSUE} apart, first words {offers[k] - offers[k - 1]} apart")
                 figures += 1
+        for k in range(count):
+            print(f"  report {k}: first word offered {offers[k] - passes[k]} cycles after its first pass word")
         for k in range(min(len(beats), count)):
             if 0 <= passes[k] - beats[k] <= 20:
                 print(f"  report {k}: first word offered {offers[k] - beats[k]} cycles after its last beat")

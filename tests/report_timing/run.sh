@@ -9,7 +9,7 @@
 set -e
 rtl=${1:?RTL directory}
 tb=${2:?testbench directory}
-tests=${TESTS:-test=workload,seed=1 test=held,seed=1}
+tests=${TESTS:-test=workload,seed=1 test=held,seed=1 test=config,seed=3}
 build=${BUILD:-build/report_timing}
 mkdir -p "$build/models"
 {
